@@ -1,0 +1,56 @@
+// Leaf result banks
+
+module leaf_bank #(
+  parameter int NUM_TILES = 16
+) (
+  input  logic                      clk,
+  input  logic                      core_reset,
+  input  logic                      test_enable,
+  input  logic                      lb_write,
+  input  logic                      lb_bank,
+  input  logic [NUM_TILES-1:0]      leaf_valid,
+  input  logic [18*NUM_TILES-1:0]   leaf_metric,
+  input  logic [48*NUM_TILES-1:0]   leaf_bits,
+  output logic [2*NUM_TILES-1:0]    bank_valid,
+  output logic [2*18*NUM_TILES-1:0] bank_metric,
+  output logic [2*48*NUM_TILES-1:0] bank_bits
+);
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic                    write;
+    logic                    bank_clk;
+    logic [NUM_TILES-1:0]    valid;
+    logic [18*NUM_TILES-1:0] metric;
+    logic [48*NUM_TILES-1:0] bits;
+
+    assign write = lb_write && (lb_bank == 1'(b));
+
+    // gate the bank, open in reset
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write || core_reset),
+      .test_enable (test_enable),
+      .gated_clk   (bank_clk)
+    );
+
+    // capture leaf results
+    always_ff @(posedge bank_clk) begin
+      metric <= leaf_metric;
+      bits   <= leaf_bits;
+    end
+
+    // keep valid bits on the free clock
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        valid <= '0;
+      end else if (write) begin
+        valid <= leaf_valid;
+      end
+    end
+
+    assign bank_valid[NUM_TILES*b +: NUM_TILES]         = valid;
+    assign bank_metric[18*NUM_TILES*b +: 18*NUM_TILES]  = metric;
+    assign bank_bits[48*NUM_TILES*b +: 48*NUM_TILES]    = bits;
+  end
+
+endmodule

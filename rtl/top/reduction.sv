@@ -1,0 +1,279 @@
+// LLR reduction
+
+module reduction #(
+  parameter int NUM_TILES = 16
+) (
+  input  logic                      clk,
+  input  logic                      core_reset,
+  input  logic                      test_enable,
+  input  logic                      lb_write,
+  input  logic                      lb_bank,
+  input  logic                      ser_start,
+  input  logic                      ser_bank,
+  input  logic [3:0]                cfg_shift,
+  input  logic [6:0]                cfg_clip,
+  input  logic [2*NUM_TILES-1:0]    bank_valid,
+  input  logic [2*18*NUM_TILES-1:0] bank_metric,
+  input  logic [2*48*NUM_TILES-1:0] bank_bits,
+  output logic                      word_valid,
+  output logic [47:0]               word_data,
+  output logic                      word_last,
+  output logic                      reduction_idle,
+  output logic                      ev_completed
+);
+
+  localparam int PAIRS = NUM_TILES * (NUM_TILES - 1) / 2;
+
+  // Bit pair(i, j) of an order vector, for i < j, is 1 when leaf i ranks ahead of leaf j, that is
+  // when its metric is lower or equal. The ranking is a total order with ties to the lower index.
+  function automatic int pair(input int i, input int j);
+    return i * NUM_TILES - i * (i + 1) / 2 + (j - i - 1);
+  endfunction
+
+  // Return the one-hot member that ranks ahead of every other member.
+  function automatic logic [NUM_TILES-1:0] first_member(input logic [NUM_TILES-1:0] member,
+                                                        input logic [PAIRS-1:0]     order);
+    logic [NUM_TILES-1:0] first;
+    for (int i = 0; i < NUM_TILES; i++) begin
+      first[i] = member[i];
+      for (int j = 0; j < i; j++) begin
+        first[i] &= !member[j] || !order[pair(j, i)];
+      end
+      for (int j = i + 1; j < NUM_TILES; j++) begin
+        first[i] &= !member[j] || order[pair(i, j)];
+      end
+    end
+    return first;
+  endfunction
+
+  // Ranking, one cycle after the bank write
+
+  logic search_pending;
+  logic search_bank;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      search_pending <= 1'b0;
+    end else begin
+      search_pending <= lb_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    search_bank <= lb_bank;
+  end
+
+  logic [17:0]      search_metric [NUM_TILES];
+  logic [PAIRS-1:0] search_order;
+
+  // select the bank just written
+  for (genvar t = 0; t < NUM_TILES; t++) begin : g_search_leaf
+    assign search_metric[t] = search_bank ? bank_metric[18*(NUM_TILES + t) +: 18]
+                                          : bank_metric[18*t +: 18];
+  end
+
+  // compare every pair of metrics
+  for (genvar i = 0; i < NUM_TILES; i++) begin : g_compare_row
+    for (genvar j = i + 1; j < NUM_TILES; j++) begin : g_compare
+      assign search_order[pair(i, j)] = search_metric[i] <= search_metric[j];
+    end
+  end
+
+  logic [PAIRS-1:0] rank_order [2];
+
+  for (genvar b = 0; b < 2; b++) begin : g_rank
+    logic             rank_clk;
+    logic [PAIRS-1:0] order;
+
+    // gate the ranking, open in reset
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((search_pending && search_bank == 1'(b)) || core_reset),
+      .test_enable (test_enable),
+      .gated_clk   (rank_clk)
+    );
+
+    always_ff @(posedge rank_clk) begin
+      order <= search_order;
+    end
+
+    assign rank_order[b] = order;
+  end
+
+  // Serializer
+
+  logic       ser_active;
+  logic       ser_bank_held;
+  logic [2:0] ser_layer;
+
+  // The layer count wraps to 0 after layer 8 and rests there, so layer 1 needs no select on
+  // ser_start. Only the bank select depends on ser_start in the search cycle.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      ser_active <= 1'b0;
+      ser_layer  <= 3'd0;
+    end else if (ser_start) begin
+      ser_active <= 1'b1;
+      ser_layer  <= 3'd1;
+    end else if (ser_active) begin
+      ser_active <= ser_layer != 3'd7;
+      ser_layer  <= ser_layer + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ser_start) begin
+      ser_bank_held <= ser_bank;
+    end
+  end
+
+  logic layer_valid;
+  logic layer_bank;
+
+  assign layer_valid = ser_start || ser_active;
+  assign layer_bank  = ser_start ? ser_bank : ser_bank_held;
+
+  // Minimum search per bit value
+
+  logic [5:0]           layer_bits [NUM_TILES];
+  logic [NUM_TILES-1:0] layer_leaf_valid;
+  logic [PAIRS-1:0]     layer_order;
+
+  // select the bank and layer
+  for (genvar t = 0; t < NUM_TILES; t++) begin : g_layer_leaf
+    assign layer_bits[t]       = layer_bank ? bank_bits[48*(NUM_TILES + t) + 6*ser_layer +: 6]
+                                            : bank_bits[48*t + 6*ser_layer +: 6];
+    assign layer_leaf_valid[t] = layer_bank ? bank_valid[NUM_TILES + t] : bank_valid[t];
+  end
+
+  assign layer_order = layer_bank ? rank_order[1] : rank_order[0];
+
+  // The best leaf is the first of the two minima of a bit, and the counter-hypothesis is the
+  // other one. Searching both values at once keeps the best search off the serial path.
+  logic [NUM_TILES-1:0] layer_first_zero [6];
+  logic [NUM_TILES-1:0] layer_first_one  [6];
+
+  for (genvar k = 0; k < 6; k++) begin : g_search
+    logic [NUM_TILES-1:0] member_zero;
+    logic [NUM_TILES-1:0] member_one;
+
+    for (genvar t = 0; t < NUM_TILES; t++) begin : g_member
+      assign member_zero[t] = layer_leaf_valid[t] && !layer_bits[t][k];
+      assign member_one[t]  = layer_leaf_valid[t] && layer_bits[t][k];
+    end
+
+    assign layer_first_zero[k] = first_member(member_zero, layer_order);
+    assign layer_first_one[k]  = first_member(member_one, layer_order);
+  end
+
+  // Hypothesis register
+
+  logic                 hyp_valid;
+  logic                 hyp_last;
+  logic                 hyp_bank;
+  logic [NUM_TILES-1:0] hyp_first_zero [6];
+  logic [NUM_TILES-1:0] hyp_first_one  [6];
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      hyp_valid <= 1'b0;
+    end else begin
+      hyp_valid <= layer_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hyp_last       <= ser_layer == 3'd7;
+    hyp_bank       <= layer_bank;
+    hyp_first_zero <= layer_first_zero;
+    hyp_first_one  <= layer_first_one;
+  end
+
+  // LLR format
+
+  logic [17:0] format_metric [NUM_TILES];
+  logic [47:0] llr_word;
+
+  // The metrics are read from the bank one cycle after the search, so a bank must hold its
+  // vector through cycle X+8. The issue schedule writes it again at X+11 at the earliest.
+  for (genvar t = 0; t < NUM_TILES; t++) begin : g_format_leaf
+    assign format_metric[t] = hyp_bank ? bank_metric[18*(NUM_TILES + t) +: 18]
+                                       : bank_metric[18*t +: 18];
+  end
+
+  for (genvar k = 0; k < 6; k++) begin : g_format
+    logic [17:0] minimum_zero;
+    logic [17:0] minimum_one;
+    logic        found_zero;
+    logic        found_one;
+    logic [18:0] zero_ahead;
+    logic [18:0] one_ahead;
+    logic        best_one;
+    logic [17:0] difference;
+    logic [17:0] scaled;
+    logic [6:0]  magnitude;
+    logic [7:0]  llr;
+
+    // read both minima
+    always_comb begin
+      minimum_zero = '0;
+      minimum_one  = '0;
+      for (int t = 0; t < NUM_TILES; t++) begin
+        minimum_zero |= hyp_first_zero[k][t] ? format_metric[t] : '0;
+        minimum_one  |= hyp_first_one[k][t]  ? format_metric[t] : '0;
+      end
+    end
+
+    assign found_zero = |hyp_first_zero[k];
+    assign found_one  = |hyp_first_one[k];
+
+    // subtract both ways and keep the one that is not negative
+    assign zero_ahead = {1'b0, minimum_one} - {1'b0, minimum_zero};
+    assign one_ahead  = {1'b0, minimum_zero} - {1'b0, minimum_one};
+    assign best_one   = zero_ahead[18];
+    assign difference = best_one ? one_ahead[17:0] : zero_ahead[17:0];
+    assign scaled     = difference >> cfg_shift;
+
+    always_comb begin
+      if (!(found_zero && found_one)) begin
+        magnitude = cfg_clip;
+      end else if (|scaled[17:7]) begin
+        magnitude = 7'd127;
+      end else begin
+        magnitude = scaled[6:0];
+      end
+    end
+
+    // sign by the best bit, zero without a valid leaf
+    always_comb begin
+      if (!(found_zero || found_one)) begin
+        llr = 8'd0;
+      end else if (found_one && (best_one || !found_zero)) begin
+        llr = -{1'b0, magnitude};
+      end else begin
+        llr = {1'b0, magnitude};
+      end
+    end
+
+    assign llr_word[8*k +: 8] = llr;
+  end
+
+  // Word register
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      word_valid <= 1'b0;
+    end else begin
+      word_valid <= hyp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    word_data <= llr_word;
+    word_last <= hyp_last;
+  end
+
+  assign ev_completed   = word_valid && word_last;
+  assign reduction_idle = !ser_start && !ser_active && !hyp_valid && !word_valid;
+
+endmodule
