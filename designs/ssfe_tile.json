@@ -5,6 +5,7 @@
     "rtl/tile/ssfe_tile.sv",
     "rtl/tile/tile_cancel.sv",
     "rtl/tile/tile_context.sv",
+    "rtl/tile/tile_distance.sv",
     "rtl/tile/tile_metric.sv",
     "rtl/tile/tile_scale.sv",
     "rtl/tile/tile_slice.sv",

@@ -156,7 +156,7 @@ def gray_bits(real, imag):
 def metric_term(z_real, z_imag, symbol, rsq):
     d_real = z_real - 8 * symbol[0]
     d_imag = z_imag - 8 * symbol[1]
-    return (rsq * (d_real * d_real + d_imag * d_imag)) >> 10
+    return (rsq * (d_real * d_real + d_imag * d_imag)) >> 8
 
 
 # one tile path

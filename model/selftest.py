@@ -67,8 +67,8 @@ check("gray 1-1j", model.gray_bits(1, -1), 0x32)
 check("gray -7-7j", model.gray_bits(-7, -7), 0x3F)
 
 # metric term truncates
-check("term", model.metric_term(-28, 10, (-3, 1), 700), 13)
-check("term largest", model.metric_term(-128, -128, (-5, -5), 1023), 15472)
+check("term", model.metric_term(-28, 10, (-3, 1), 700), 54)
+check("term largest", model.metric_term(-128, -128, (-5, -5), 1023), 61891)
 
 # cancellation truncates each product towards minus infinity
 group = model.Group([2048] * 8, [0] * 8, {p: (0, 0) for p in model.OFF_DIAGONAL_ORDER})
@@ -82,15 +82,15 @@ check("layer 1 residual", trace[-1].residual, (1049, 3053))
 # whole path on independent layers
 layered = model.Group([2048] * 8, [1023] * 8, {p: (0, 0) for p in model.OFF_DIAGONAL_ORDER})
 leaf = model.tile_path([(0, 0)] * 8, layered, [1] * 8)
-check("path at zero", (leaf.metric, leaf.bits), (1016, sum(0x30 << (6 * i) for i in range(8))))
+check("path at zero", (leaf.metric, leaf.bits), (4088, sum(0x30 << (6 * i) for i in range(8))))
 leaf = model.tile_path([(-8192, -8192)] * 8, layered, [4] * 8)
-check("path at the largest metric", leaf.metric, 123776)
+check("path at the largest metric saturates", leaf.metric, model.METRIC_MAX)
 
 # the largest term of any layer, over every z and child
 largest = max(model.metric_term(zr, zi, model.child(zr, zi, k), 1023)
               for zr in range(-128, 128) for zi in range(-128, 128) for k in range(1, 5))
-check("largest term", largest, 15472)
-print("        metric reaches at most %d of %d" % (8 * largest, model.METRIC_MAX))
+check("largest term", largest, 61891)
+check("saturation reachable", 8 * largest > model.METRIC_MAX, True)
 
 # reduction with a tie, a clip, an invalid leaf and a saturated magnitude
 leaves = [Leaf(1, 100, 0b000011), Leaf(1, 90, 0b000001), Leaf(1, 90, 0b000101), Leaf(0, 0, 0b111111)]

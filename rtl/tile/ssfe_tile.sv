@@ -32,21 +32,28 @@ module ssfe_tile (
   logic [9:0]            in_rsq;
   logic [223:0]          in_vector;
   logic [7:0][1:0]       in_path;
-  logic                  in_first;
 
   logic [3:0][6:0][33:0] stored_residual;
   logic [3:0][47:0]      stored_symbols;
   logic [3:0][17:0]      stored_metric;
-  logic [3:0]            context_enable;
-  logic [3:0]            read_select;
+  logic [3:0]            step_enable;
+  logic [3:0]            metric_enable;
 
-  logic [7:0][33:0]      received;
-  logic [6:0][33:0]      residual_now;
+  logic                  next_load;
+  logic                  vector_load;
+  logic [3:0]            read_select;
+  logic [6:0]            row_select;
   logic [7:0][33:0]      next_rows;
   logic [33:0]           loop_pick;
-  logic [7:0][19:0]      loop_coefficients;
-  logic [5:0][33:0]      updated;
+  logic [7:0][33:0]      received;
+  logic [5:0][33:0]      residual_now;
+  logic [5:0][19:0]      lane_coefficient;
+  logic [6:0][19:0]      row_coefficient;
+  logic [19:0]           loop_coefficient;
+  logic [33:0]           loop_residual;
   logic [33:0]           loop_result;
+  logic [5:0][7:0]       lane_symbol;
+  logic [5:0][33:0]      updated;
   logic [6:0][33:0]      residual_next;
 
   logic [33:0]           cancelled;
@@ -89,21 +96,29 @@ module ssfe_tile (
   logic [1:0]            choose_child;
   logic [9:0]            choose_rsq;
   logic [7:0]            symbol_next;
-  logic [13:0]           distance_next;
+  logic [7:0]            offset_re_next;
+  logic [7:0]            offset_im_next;
 
   logic [7:0]            symbol;
-  logic [13:0]           distance;
-  logic                  metric_valid;
-  logic                  metric_last;
-  logic [1:0]            metric_context;
-  logic [9:0]            metric_rsq;
-  logic [17:0]           metric_pick;
-  logic [17:0]           metric_next;
+  logic [7:0]            symbol_inverse;
   logic [5:0]            symbol_bits;
+  logic [7:0]            offset_re;
+  logic [7:0]            offset_im;
+  logic                  square_valid;
+  logic                  square_first;
+  logic                  square_last;
+  logic [1:0]            square_context;
+  logic [9:0]            square_rsq;
+  logic [13:0]           distance_next;
 
-  logic                  output_valid;
-  logic                  output_last;
-  logic [1:0]            output_context;
+  logic [13:0]           distance;
+  logic [17:0]           metric_pick;
+  logic                  sum_valid;
+  logic                  sum_last;
+  logic [1:0]            sum_context;
+  logic [9:0]            sum_rsq;
+  logic [17:0]           metric_next;
+
   logic                  leaf_enable;
   logic                  leaf_clk;
 
@@ -122,8 +137,7 @@ module ssfe_tile (
     in_path    <= path_child;
   end
 
-  assign reset    = ~reset_n_in;
-  assign in_first = in_layer == 3'd7;
+  assign reset = ~reset_n_in;
 
   // Unpack the receive vector
   for (genvar row = 0; row < 8; row++) begin : gen_receive
@@ -131,58 +145,71 @@ module ssfe_tile (
                             {3{in_vector[28*row+13]}}, in_vector[28*row +: 14]};
   end
 
-  // Read the residuals of the context in this phase
-  // The select comes from the previous step of the same context in stage 4, so that the wide
-  // read mux does not wait on a decode of the input register. Contexts follow the cycle phase.
+  // Prepare the next step of the context in stage 4
+  // Contexts follow the cycle phase, so the step in stage 4 is the previous step of the context
+  // that enters stage 1 next. Its context and layer drive one-hot selects for the wide muxes of
+  // stage 1, and a step after layer 1 or after an idle step is taken to be layer 8.
+  assign next_load = !choose_valid || choose_layer == 3'd0;
+  assign next_rows = {stored_residual[choose_context], 34'd0};
+
   always_ff @(posedge clk) begin
-    read_select <= 4'b0001 << choose_context;
+    vector_load <= next_load;
+    read_select <= next_load ? 4'd0 : 4'(4'd1 << choose_context);
+    row_select  <= next_load ? 7'd0 : 7'((8'd1 << choose_layer) >> 1);
+    loop_pick   <= next_rows[choose_layer];
   end
 
-  always_comb begin
-    residual_now = '0;
-    for (int index = 0; index < 4; index++) begin
-      residual_now |= stored_residual[index] & {238{read_select[index]}};
-    end
+  // Read the context's residuals, or the receive vector on layer 8
+  // Layer 8 runs through the lanes with a zero coefficient and a zero symbol, which keeps the
+  // vector load off the lanes' outputs and keeps X out of a fresh context.
+  for (genvar row = 0; row < 6; row++) begin : gen_read
+    assign residual_now[row] = (received[row] & {34{vector_load}})
+                             | (stored_residual[0][row] & {34{read_select[0]}})
+                             | (stored_residual[1][row] & {34{read_select[1]}})
+                             | (stored_residual[2][row] & {34{read_select[2]}})
+                             | (stored_residual[3][row] & {34{read_select[3]}});
+
+    assign lane_coefficient[row] = in_column[row] & {20{~vector_load}};
   end
+
+  // Select the loop row's coefficient
+  for (genvar row = 0; row < 7; row++) begin : gen_row
+    assign row_coefficient[row] = in_column[row] & {20{row_select[row]}};
+  end
+
+  assign loop_coefficient = row_coefficient[0] | row_coefficient[1] | row_coefficient[2]
+                          | row_coefficient[3] | row_coefficient[4] | row_coefficient[5]
+                          | row_coefficient[6];
+
+  assign loop_residual = vector_load ? received[7] : loop_pick;
 
   // Cancel the newest symbol from rows 1 to 6 off the loop
+  // Rows 4 to 6 take an inverted copy of the loop register, which synthesis cannot merge with
+  // the original, to halve the load on it.
   for (genvar row = 0; row < 6; row++) begin : gen_lane
+    assign lane_symbol[row] = (row < 3) ? symbol : ~symbol_inverse;
+
     tile_cancel lane (
       .residual    (residual_now[row]),
-      .coefficient (in_column[row]),
-      .symbol      (symbol),
+      .coefficient (lane_coefficient[row]),
+      .symbol      (lane_symbol[row]),
       .result      (updated[row])
     );
   end
 
-  // Pick the row of the next loop step one cycle early, from the same sources
-  assign next_rows = {stored_residual[choose_context], 34'd0};
-
-  always_ff @(posedge clk) begin
-    loop_pick <= next_rows[choose_layer];
-  end
+  assign residual_next = {received[6], updated};
 
   // Cancel it from the current row on the loop
-  assign loop_coefficients = {20'd0, in_column};
-
   tile_cancel loop_lane (
-    .residual    (loop_pick),
-    .coefficient (loop_coefficients[in_layer]),
+    .residual    (loop_residual),
+    .coefficient (loop_coefficient),
     .symbol      (symbol),
     .result      (loop_result)
   );
 
-  // Load the receive vector on layer 8, otherwise write back the updated rows
-  for (genvar row = 0; row < 6; row++) begin : gen_write
-    assign residual_next[row] = in_first ? received[row] : updated[row];
-  end
-
-  assign residual_next[6] = received[6];
-
   // Stage 1 to 2
-  // The symbol register is not reset, so layer 8 bypasses the lane to keep X out of a fresh context.
   always_ff @(posedge clk) begin
-    cancelled     <= in_first ? received[7] : loop_result;
+    cancelled     <= loop_result;
     scale_layer   <= in_layer;
     scale_context <= in_context;
     scale_child   <= in_path[in_layer];
@@ -258,44 +285,63 @@ module ssfe_tile (
     .nearest_im (nearest_im),
     .child      (choose_child),
     .symbol     (symbol_next),
-    .distance   (distance_next)
+    .offset_re  (offset_re_next),
+    .offset_im  (offset_im_next)
   );
 
-  // Stage 4 to the loop register, reading the prior metric early from zero on layer 8
+  // Stage 4 to the loop register, with the Gray bits {b5, b4, b3, b2, b1, b0} of the symbol
   always_ff @(posedge clk) begin
-    symbol         <= symbol_next;
-    distance       <= distance_next;
-    metric_last    <= choose_layer == 3'd0;
-    metric_context <= choose_context;
-    metric_rsq     <= choose_rsq;
-    metric_pick    <= (choose_layer == 3'd7) ? 18'd0 : stored_metric[choose_context];
+    symbol         <= next_load ? 8'h00 : symbol_next;
+    symbol_inverse <= next_load ? 8'hff : ~symbol_next;
+    symbol_bits    <= {~symbol_next[5], ~symbol_next[1],
+                       symbol_next[6] | (symbol_next[5] & (symbol_next[7] ~^ symbol_next[4])),
+                       symbol_next[2] | (symbol_next[1] & (symbol_next[3] ~^ symbol_next[0])),
+                       symbol_next[4], symbol_next[0]};
+    offset_re      <= offset_re_next;
+    offset_im      <= offset_im_next;
+    square_first   <= choose_layer == 3'd7;
+    square_last    <= choose_layer == 3'd0;
+    square_context <= choose_context;
+    square_rsq     <= choose_rsq;
+  end
+
+  // Square the distance to the chosen point
+  tile_distance square (
+    .offset_re (offset_re),
+    .offset_im (offset_im),
+    .distance  (distance_next)
+  );
+
+  // Stage 5, reading the prior metric early, from zero on layer 8
+  always_ff @(posedge clk) begin
+    distance    <= distance_next;
+    metric_pick <= square_first ? 18'd0 : stored_metric[square_context];
+    sum_last    <= square_last;
+    sum_context <= square_context;
+    sum_rsq     <= square_rsq;
   end
 
   // Accumulate the partial metric
   tile_metric accumulate (
     .metric      (metric_pick),
-    .rsq         (metric_rsq),
+    .rsq         (sum_rsq),
     .distance    (distance),
     .metric_next (metric_next)
   );
 
-  // Map the symbol to its Gray bits {b5, b4, b3, b2, b1, b0}
-  assign symbol_bits = {~symbol[5], ~symbol[1],
-                        symbol[6] | (symbol[5] & (symbol[7] ~^ symbol[4])),
-                        symbol[2] | (symbol[1] & (symbol[3] ~^ symbol[0])),
-                        symbol[4], symbol[0]};
-
   // Store the contexts
-  // A context is written by its step in stage 1 and by its previous step in the metric stage,
-  // which share one edge because both sit in the same phase.
+  // A context's residuals are written by its step in stage 1 and its symbol bits by its
+  // previous step in stage 5. Both sit in the same phase, so they share one edge.
   for (genvar index = 0; index < 4; index++) begin : gen_context
-    assign context_enable[index] = (in_valid && in_context == 2'(index))
-                                || (metric_valid && metric_context == 2'(index))
-                                || reset;
+    assign step_enable[index]   = (in_valid && in_context == 2'(index))
+                               || (square_valid && square_context == 2'(index))
+                               || reset;
+    assign metric_enable[index] = (sum_valid && sum_context == 2'(index)) || reset;
 
     tile_context store (
       .clk           (clk),
-      .enable        (context_enable[index]),
+      .step_enable   (step_enable[index]),
+      .metric_enable (metric_enable[index]),
       .test_enable   (scan_en),
       .residual_next (residual_next),
       .symbol_bits   (symbol_bits),
@@ -312,26 +358,21 @@ module ssfe_tile (
       scale_valid  <= 1'b0;
       slice_valid  <= 1'b0;
       choose_valid <= 1'b0;
-      metric_valid <= 1'b0;
-      output_valid <= 1'b0;
+      square_valid <= 1'b0;
+      sum_valid    <= 1'b0;
       leaf_valid   <= 1'b0;
     end else begin
       scale_valid  <= in_valid;
       slice_valid  <= scale_valid;
       choose_valid <= slice_valid;
-      metric_valid <= choose_valid;
-      output_valid <= metric_valid;
-      leaf_valid   <= output_valid && output_last;
+      square_valid <= choose_valid;
+      sum_valid    <= square_valid;
+      leaf_valid   <= sum_valid && sum_last;
     end
   end
 
-  always_ff @(posedge clk) begin
-    output_last    <= metric_last;
-    output_context <= metric_context;
-  end
-
   // Send the leaf result of layer 1
-  assign leaf_enable = (output_valid && output_last) || reset;
+  assign leaf_enable = (sum_valid && sum_last) || reset;
 
   clock_gate leaf_gate (
     .clk         (clk),
@@ -341,8 +382,8 @@ module ssfe_tile (
   );
 
   always_ff @(posedge leaf_clk) begin
-    leaf_metric <= stored_metric[output_context];
-    leaf_bits   <= stored_symbols[output_context];
+    leaf_metric <= metric_next;
+    leaf_bits   <= stored_symbols[sum_context];
   end
 
 endmodule

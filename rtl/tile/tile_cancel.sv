@@ -7,35 +7,37 @@ module tile_cancel (
   output logic [33:0] result
 );
 
-  logic signed [9:0] coef_re;
-  logic signed [9:0] coef_im;
-  logic [3:0]        code_re;
-  logic [3:0]        code_im;
-  logic              negative_high_re;
-  logic              negative_low_re;
-  logic              negative_high_im;
-  logic              negative_low_im;
-  logic              positive_high_re;
-  logic              positive_low_re;
-  logic              positive_high_im;
-  logic              positive_low_im;
+  logic [9:0]  coef_re;
+  logic [9:0]  coef_im;
+  logic [3:0]  code_re;
+  logic [3:0]  code_im;
+  logic [12:0] high_rr;
+  logic [9:0]  low_rr;
+  logic [12:0] high_ii;
+  logic [9:0]  low_ii;
+  logic [12:0] high_ri;
+  logic [9:0]  low_ri;
+  logic [12:0] high_ir;
+  logic [9:0]  low_ir;
+  logic [2:0]  ones_re;
+  logic [2:0]  ones_im;
 
   // Bit 0 of each sum is the half that the truncating shift drops.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [17:0]       sum_re;
-  logic [17:0]       sum_im;
+  logic [17:0] sum_re;
+  logic [17:0] sum_im;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Multiply a coefficient by the high digit of a symbol axis (0, 4 or 8)
-  function automatic logic [17:0] high_digit(input logic signed [9:0] coef, input logic [1:0] digit);
-    logic [17:0] wide;
-    wide = 18'(coef);
-    return ({18{digit[0]}} & (wide << 2)) | ({18{digit[1]}} & (wide << 3));
+  // Multiply a coefficient by the high digit of a point (0, 4 or 8), inverted when negative
+  function automatic logic [12:0] high_term(input logic [9:0] coef, input logic [2:1] digit, input logic negative);
+    logic [12:0] wide;
+    wide = 13'($signed(coef));
+    return (({13{digit[1]}} & (wide << 2)) | ({13{digit[2]}} & (wide << 3))) ^ {13{negative}};
   endfunction
 
-  // Invert a partial product whose sign is negative, the +1 is added separately
-  function automatic logic [17:0] invert(input logic [17:0] value, input logic negative);
-    return value ^ {18{negative}};
+  // Take the coefficient once for the low digit (+-1), inverted when negative
+  function automatic logic [9:0] low_term(input logic [9:0] coef, input logic negative);
+    return coef ^ {10{negative}};
   endfunction
 
   assign coef_re = coefficient[9:0];
@@ -43,34 +45,31 @@ module tile_cancel (
   assign code_re = symbol[3:0];
   assign code_im = symbol[7:4];
 
-  // Signs of the two digits of each symbol axis
-  assign negative_high_re = code_re[0];
-  assign negative_low_re  = code_re[3];
-  assign negative_high_im = code_im[0];
-  assign negative_low_im  = code_im[3];
-  assign positive_high_re = ~negative_high_re;
-  assign positive_low_re  = ~negative_low_re;
-  assign positive_high_im = ~negative_high_im;
-  assign positive_low_im  = ~negative_low_im;
+  // Form the terms of -P, so -Rr*sr and +Ri*si for the real part, -Rr*si and -Ri*sr for the imaginary part
+  assign high_rr = high_term(coef_re, code_re[2:1], ~code_re[0]);
+  assign low_rr  = low_term(coef_re, ~code_re[3]);
+  assign high_ii = high_term(coef_im, code_im[2:1], code_im[0]);
+  assign low_ii  = low_term(coef_im, code_im[3]);
+  assign high_ri = high_term(coef_re, code_im[2:1], ~code_im[0]);
+  assign low_ri  = low_term(coef_re, ~code_im[3]);
+  assign high_ir = high_term(coef_im, code_re[2:1], ~code_re[0]);
+  assign low_ir  = low_term(coef_im, ~code_re[3]);
 
-  // Form 2b - P + 1 in one carry-save sum, so that bits 17:1 equal b - (P >>> 1).
-  assign sum_re = {residual[16:0], 1'b0}
-                + invert(high_digit(coef_re, code_re[2:1]), positive_high_re)
-                + invert(18'(coef_re), positive_low_re)
-                + invert(high_digit(coef_im, code_im[2:1]), negative_high_im)
-                + invert(18'(coef_im), negative_low_im)
-                + 18'(positive_high_re) + 18'(positive_low_re)
-                + 18'(negative_high_im) + 18'(negative_low_im)
-                + 18'd1;
+  // Count the ones that complete the inverted terms, plus the rounding one
+  assign ones_re = 3'd1 + {2'd0, ~code_re[0]} + {2'd0, ~code_re[3]} + {2'd0, code_im[0]} + {2'd0, code_im[3]};
+  assign ones_im = 3'd1 + {2'd0, ~code_im[0]} + {2'd0, ~code_im[3]} + {2'd0, ~code_re[0]} + {2'd0, ~code_re[3]};
 
-  assign sum_im = {residual[33:17], 1'b0}
-                + invert(high_digit(coef_re, code_im[2:1]), positive_high_im)
-                + invert(18'(coef_re), positive_low_im)
-                + invert(high_digit(coef_im, code_re[2:1]), positive_high_re)
-                + invert(18'(coef_im), positive_low_re)
-                + 18'(positive_high_im) + 18'(positive_low_im)
-                + 18'(positive_high_re) + 18'(positive_low_re)
-                + 18'd1;
+  // Sum 2b + 1 - P. Each term enters with its sign bit inverted, and the sign extensions
+  // fold into the constant -(2 * 2^12 + 2 * 2^9), so that bits 17:1 equal b - (P >>> 1).
+  assign sum_re = {residual[16:0], ones_re[0]}
+                + {5'd0, ~high_rr[12], high_rr[11:0]} + {8'd0, ~low_rr[9], low_rr[8:0]}
+                + {5'd0, ~high_ii[12], high_ii[11:0]} + {8'd0, ~low_ii[9], low_ii[8:0]}
+                + (18'h3dc00 | {15'd0, ones_re[2:1], 1'b0});
+
+  assign sum_im = {residual[33:17], ones_im[0]}
+                + {5'd0, ~high_ri[12], high_ri[11:0]} + {8'd0, ~low_ri[9], low_ri[8:0]}
+                + {5'd0, ~high_ir[12], high_ir[11:0]} + {8'd0, ~low_ir[9], low_ir[8:0]}
+                + (18'h3dc00 | {15'd0, ones_im[2:1], 1'b0});
 
   assign result = {sum_im[17:1], sum_re[17:1]};
 

@@ -7,15 +7,15 @@ module tile_metric (
   output logic [17:0] metric_next
 );
 
-  // Bits 9:0 are the fraction that the term drops.
+  // Bits 7:0 are the fraction that the term drops.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [28:0] total;
+  logic [26:0] total;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Add the term below the metric so that one carry chain truncates and accumulates
-  assign total = {1'b0, metric, 10'd0} + rsq * distance;
+  assign total = {1'b0, metric, 8'd0} + rsq * distance;
 
   // Saturate at 18 bits
-  assign metric_next = total[28] ? 18'h3ffff : total[27:10];
+  assign metric_next = total[26] ? 18'h3ffff : total[25:8];
 
 endmodule

@@ -1,19 +1,22 @@
 // Zigzag child selection
 
 module tile_zigzag (
-  input  logic [7:0]  error_re,
-  input  logic [7:0]  error_im,
-  input  logic [2:0]  nearest_re,
-  input  logic [2:0]  nearest_im,
-  input  logic [1:0]  child,
-  output logic [7:0]  symbol,
-  output logic [13:0] distance
+  input  logic [7:0] error_re,
+  input  logic [7:0] error_im,
+  input  logic [2:0] nearest_re,
+  input  logic [2:0] nearest_im,
+  input  logic [1:0] child,
+  output logic [7:0] symbol,
+  output logic [7:0] offset_re,
+  output logic [7:0] offset_im
 );
 
   logic       up_re;
   logic       up_im;
   logic [2:0] neighbour_re;
   logic [2:0] neighbour_im;
+  logic [7:0] far_re;
+  logic [7:0] far_im;
   logic [6:0] magnitude_re;
   logic [6:0] magnitude_im;
   logic       real_dominant;
@@ -21,15 +24,6 @@ module tile_zigzag (
   logic       move_im;
   logic [2:0] point_re;
   logic [2:0] point_im;
-  logic signed [15:0] wide_re;
-  logic signed [15:0] wide_im;
-  logic signed [15:0] correction_re;
-  logic signed [15:0] correction_im;
-
-  // Bits 15:14 are zero because the distance stays below 2^14.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [15:0] distance_wide;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // Encode the point 2m + 1 = +-(4h + l) as {l negative, h = 2, h = 1, h negative}
   function automatic logic [3:0] encode(input logic [2:0] point);
@@ -44,6 +38,8 @@ module tile_zigzag (
 
   assign neighbour_re = up_re ? nearest_re + 3'd1 : nearest_re - 3'd1;
   assign neighbour_im = up_im ? nearest_im + 3'd1 : nearest_im - 3'd1;
+  assign far_re       = up_re ? error_re - 8'd16 : error_re + 8'd16;
+  assign far_im       = up_im ? error_im - 8'd16 : error_im + 8'd16;
 
   // Pick the dominant axis, real on a tie
   assign magnitude_re  = error_re[7] ? 7'(-error_re) : error_re[6:0];
@@ -58,18 +54,8 @@ module tile_zigzag (
   assign point_im = move_im ? neighbour_im : nearest_im;
   assign symbol   = {encode(point_im), encode(point_re)};
 
-  // Square the error to the nearest point, then correct each axis that moves.
-  // The neighbour lies at e -+ 16, so its square is e^2 -+ 32e + 256 and the late
-  // move decision only gates the correction.
-  assign wide_re = 16'($signed(error_re));
-  assign wide_im = 16'($signed(error_im));
-
-  assign correction_re = up_re ? 16'sd256 - (wide_re <<< 5) : 16'sd256 + (wide_re <<< 5);
-  assign correction_im = up_im ? 16'sd256 - (wide_im <<< 5) : 16'sd256 + (wide_im <<< 5);
-
-  assign distance_wide = wide_re * wide_re + wide_im * wide_im
-                       + (move_re ? correction_re : 16'sd0)
-                       + (move_im ? correction_im : 16'sd0);
-  assign distance      = distance_wide[13:0];
+  // Keep the distance from z to the chosen point, z - 8s
+  assign offset_re = move_re ? far_re : error_re;
+  assign offset_im = move_im ? far_im : error_im;
 
 endmodule
