@@ -1,0 +1,166 @@
+========================
+Samosa-DET design review
+========================
+
+The plan was reviewed before design work by reviewers who had no part in it and read only the
+requirements and the plan. Each finding below gives the failing case, its severity, the fix now in
+the specification or the reason for none, and the test or run that covers it. Findings are grouped
+by the kind of failure, as ordinary operation (O), limits, errors and mode changes (E), and
+budgets (B). The cases F1 to F5 come from a second reading of the plan, and each is settled in the
+specification.
+
+The runs are those of the top testbench (``tb/samosa_det_tb.sv``), named by their plusargs. Items
+marked *planned* are not written yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - O1
+     - With one group at the full rate, only the first of four vectors loaded R, so three vectors in
+       four ran on stale R. A new slot in the old slot's last group read nothing.
+     - high
+     - The three words of the group are read for every vector.
+     - ``test=one_group`` (one group at the full rate, then a slot change without a group change)
+       and ``test=workload`` (a new group on every vector), bit-exact
+   * - O2
+     - With ``vec_valid`` held high, a vector accepted at edge 4 started at edge 16, and its last
+       word came 61 cycles after acceptance.
+     - high
+     - ``vec_ready`` rises only for a vector that has a start reserved within the budget and eight
+       words of credit.
+     - ``test=workload`` (``FIGURE latency_cycles``) and ``test=burst`` (200-cycle ``vec_ready`` low
+       periods with ``vec_valid`` high), every vector at most 56
+   * - O3
+     - At the full rate the serializer wait cannot stay within two cycles, and starts at 2, 4, 7 and
+       9 after idle needed a third leaf bank.
+     - high
+     - A vector starts only if its issue and serializer waits add to at most three. Two leaf banks
+       are then enough.
+     - ``test=burst`` (bursts after idle, accept offsets and latencies logged) and ``test=workload``
+       (``FIGURE cycles_per_vector`` at most 8.0)
+   * - O4
+     - With enable clear after reset, slots 0 and 1 were written, and the first vector of slot 0 ran
+       on slot 1's R because the newest half was made active.
+     - medium
+     - Halves are used in completion order and only by vectors of their own tag.
+     - ``test=workload`` (both slots written before the first vector), ``test=slots``, and
+       ``test=errors`` (tag repeated, vector waiting on a filling half)
+   * - O5
+     - The latency table kept less reserve than it claimed. The waits add to three, and the layer-1
+       metric term needs its own cycle, so the tile takes 34 cycles.
+     - medium
+     - The budget now totals 54 cycles with no register between the SRAM and the centre, leaving a
+       reserve of two.
+     - ``test=workload`` (``FIGURE latency_cycles``), and a trace of the worst vector recorded in
+       runs/ (planned)
+   * - E1
+     - Halves matched to slots by order alone. An early or missing ``rmat_last`` shifted every later
+       slot onto the R of the slot before, with no error.
+     - high
+     - Both streams carry a slot tag, halves are tagged and completed by ``rmat_last`` or a new tag,
+       and a vector without valid R gives zero LLRs and is counted.
+     - ``test=errors`` (early, missing and doubled ``rmat_last``, overflow, a tag with no half) and
+       ``test=workload`` (two slots before the first vector), with every error counter read
+   * - E2
+     - The R loader read only on a group change. The kit's macro model also ORs writes into the old
+       word and drives X after a cycle without chip enable.
+     - high
+     - Fixed with O1. Simulations use a plain-write model, and the macro output is registered into
+       the R set only in the cycle after each read.
+     - ``test=one_group``, and ``test=core_reset`` and ``test=leaf_reset`` (a refilled half and a
+       group-0 vector after every reset)
+   * - E3
+     - A leaf bank written just before ``rst_n`` kept its valid bit behind a closed clock gate, and
+       its eight words went out without credit after the reset.
+     - high
+     - Every clock gate is open while its domain's reset is asserted, and valid bits, pointers and
+       credit counters are ungated.
+     - ``test=leaf_reset`` (a core reset swept over the cycle after a leaf-bank write, then 250
+       cycles of ``llr_ready`` low) and the ``four_state`` check (planned)
+   * - E4
+     - A registered ``llr_ready`` cannot pace the output, so a word is shown twice or lost, or the
+       rate halves. The same holds for ``vec_valid``.
+     - high
+     - ``llr_ready`` drives the output register's load enable and the read pointer in the same
+       cycle, and the valid inputs feed the ready registers.
+     - ``test=backpressure`` (``llr_ready`` toggling every cycle and in random bursts, word by word)
+   * - E5
+     - A core reset during an acknowledged read cleared ``reg_rdata`` while ``reg_ack`` was still
+       high.
+     - medium
+     - The core side of the handshake is reset only by ``rst_reg_n``, synchronized into ``clk``.
+     - ``test=core_reset`` (a core reset in each phase of a read and a write, and an access in the
+       first ``clk_reg`` cycle after it)
+   * - B1
+     - With the top's insertion delay charged to the port, ``vec_ready`` missed its 722 ps output
+       delay.
+     - medium
+     - Partly taken. Port budgets count from the mean clock arrival, so the insertion delay is not
+       charged, but every port register must sit within the kit's port skew of that mean.
+     - the first routed top, with sign-off's timing and clock checks and the skew script
+   * - B2
+     - The 56-cycle bound failed with ``vec_valid`` held high.
+     - high
+     - Fixed with O2.
+     - as for O2
+   * - B3
+     - The latency table undercounted the waits.
+     - medium
+     - Fixed with O3 and O5.
+     - as for O3 and O5
+   * - B4
+     - Tile port delays taken from the ideal clock left a leaf register 303 ps, including a tile
+       insertion delay of 170 to 230 ps.
+     - medium
+     - The tile's port delays count from the mean clock arrival at its own registers, at 70% of the
+       period.
+     - tile sign-off timing and the flat timing script
+   * - B5
+     - The SRAM has a typical view only. At SS its 218 ps access is nearer 305 ps, and at FF its 50
+       ps hold beats the driving flop by 15 to 20 ps.
+     - medium
+     - The flow derates the macro by a further 1.4 at SS, keeps its 50 ps hold at FF and places
+       about three hold buffers per input. SRAM path figures are estimates.
+     - top placement and route timing reports of the SRAM read path and its hold
+   * - F1
+     - With slot-parity tags, a TDD pattern DDSU has uplink slots 3, 7 and 11, all odd. Both halves
+       carry one tag, no vector has the other, no half is released, and the R stream hangs.
+     - high
+     - The tag is a sequence bit that the QR engine toggles for every slot of R it writes.
+     - ``test=slots`` (four slots in ping-pong, with the tag toggled for every slot)
+   * - F2
+     - With ``vec_ready`` set before ``vec_slot`` is known, a vector can be accepted while its R is
+       still being written.
+     - high
+     - Preview rule. ``vec_ready`` rises only after the offered vector's valid, slot and group were
+       registered and checked.
+     - ``test=errors`` (a vector waiting on a filling half) and ``test=burst`` (vectors held 200
+       cycles on a half held mid-fill), with the preview rule checked in every run
+   * - F3
+     - The asserting edge of each reset reached synchronous logic unsynchronized, so parts of the
+       die could leave or enter reset a cycle apart.
+     - medium
+     - Both edges are synchronized, by a second two-flop stage after the first.
+     - ``test=core_reset`` and ``test=reg_reset`` (no transfer while a domain is in reset, an access
+       in the first cycle after each reset) and the ``four_state`` check (planned)
+   * - F4
+     - After a core reset during an R load, the rest of the slot was stored from address 0,
+       misaligned, and used as valid R.
+     - high
+     - A half is VALID only after exactly 207 words ending with ``rmat_last``. The rest of the slot
+       completes BAD and its vectors give zero LLRs.
+     - ``test=core_reset`` (the tail of a slot sent after a core reset, then vectors of its tag,
+       with zero LLRs and one slot-length error)
+   * - F5
+     - The release rule freed the next slot's R while the current slot was still running, because
+       the current slot's vectors carry the other tag.
+     - high
+     - A half is released only when a vector of the half completed after it is accepted and the
+       released half's last read has returned.
+     - ``test=slots`` (R of the next slot written while the current slot runs) and ``test=workload``
