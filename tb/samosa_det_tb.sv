@@ -1,6 +1,6 @@
-`timescale 1ns/1ps
-
 // Samosa-DET top testbench
+
+`timescale 1ns/1ps
 
 module samosa_det_tb;
 
@@ -153,7 +153,6 @@ module samosa_det_tb;
   int vec_wait_longest = 0;
   int accept_edge     [0:MAX_VECTORS-1];
   int first_word_edge [0:MAX_VECTORS-1];
-  int last_ready_low = 0;
   int dirty_horizon = 0;
   int worst_latency = 0;
   int worst_latency_vector = 0;
@@ -163,10 +162,11 @@ module samosa_det_tb;
   int release_edges = 0;
   int last_low_run = 0;
   int total_vectors = 0;
+  bit reset_acted = 1'b0;
+  bit reg_reset_acted = 1'b0;
   int total_words = 0;
 
   // Register port state, kept by the register clock process
-  int          reg_cycle = 0;
   int          reg_low_edges = 0;
   int          reg_release_edges = 0;
   int          reg_last_low = 0;
@@ -295,6 +295,9 @@ module samosa_det_tb;
     grace = scan_mode ? 2 : RESET_GRACE;
     in_reset = (!rst_n && reset_low_edges > grace) ||
                (rst_n && !scan_mode && release_edges <= 2 && last_low_run > grace);
+    // Judge no output before the power-up reset has acted
+    if (in_reset)
+      reset_acted = 1'b1;
     if (in_reset) begin
       if (vec_ready !== 1'b0)
         fail("vec_ready high while the core is in reset");
@@ -321,6 +324,8 @@ module samosa_det_tb;
     end
 
     // LLR words
+    if (!reset_acted)
+      cleared = 1'b1;
     if (llr_fire && !cleared) begin
       observed = {7'b0, llr_last, llr_data};
       if (words_received >= 8 * vectors_accepted)
@@ -438,10 +443,8 @@ module samosa_det_tb;
     end
 
     // Mark every vector that owes words while llr_ready is low, and those queued behind them
-    if (!llr_ready) begin
-      last_ready_low = cycle;
+    if (!llr_ready)
       dirty_horizon = vectors_accepted;
-    end
 
     // Drive llr_ready
     case (ready_mode)
@@ -464,7 +467,6 @@ module samosa_det_tb;
     bit in_reset;
     int grace;
 
-    reg_cycle++;
     if (!rst_reg_n) begin
       reg_low_edges++;
       reg_release_edges = 0;
@@ -485,17 +487,19 @@ module samosa_det_tb;
       else if (reg_ack && $isunknown(reg_rdata))
         fail("reg_rdata unknown while reg_ack is high");
     end
+    if (in_reset)
+      reg_reset_acted = 1'b1;
     if (in_reset && reg_ack !== 1'b0)
       fail("reg_ack high while the register port is in reset");
 
     // Acknowledge only a request, and hold the read data while acknowledged
     if (reg_ack === 1'b1 && !ack_seen) begin
-      if (!reg_req && !in_reset)
+      if (!reg_req && rst_reg_n && !in_reset && reg_reset_acted)
         fail($sformatf("reg_ack rose with no request (address %03h)", reg_addr));
       ack_data = reg_rdata;
       ack_core_cycle = cycle;
     end
-    else if (reg_ack === 1'b1 && ack_seen && reg_rdata !== ack_data)
+    else if (reg_ack === 1'b1 && ack_seen && reg_rdata !== ack_data && reg_reset_acted)
       fail($sformatf("reg_rdata changed from %08h to %08h while reg_ack is high", ack_data, reg_rdata));
     if (reg_ack === 1'b0 && ack_seen && reg_req && rst_reg_n && reg_release_edges > 2)
       fail("reg_ack fell while reg_req is still high");
@@ -792,7 +796,9 @@ module samosa_det_tb;
     rst_reg_n = 1'b0;
     vector_limit = MAX_VECTORS;
     ready_mode = READY_HIGH;
-    wait_cycles(12);
+
+    // Hold both resets for eight register-clock cycles, so that both synchronizers see them
+    wait_cycles(40);
     #(period_ns * 0.2);
     rst_reg_n = 1'b1;
     wait_cycles(3);

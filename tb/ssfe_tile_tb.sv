@@ -1,13 +1,13 @@
-`timescale 1ns/1ps
-
 // SSFE path tile testbench
+
+`timescale 1ns/1ps
 
 module ssfe_tile_tb;
 
   localparam int MAX_VECTORS = 2048;
   localparam int LEAF_DELAY = 35;
   localparam int CONTEXT_CYCLES = 32;
-  localparam int RESETS = 3;
+  localparam int RESETS = 9;
   localparam int MAX_REPORTS = 20;
 
   logic         clk = 1'b0;
@@ -73,9 +73,13 @@ module ssfe_tile_tb;
   int due_vector     [0:MAX_VECTORS*2-1];
   int due_cycle      [0:MAX_VECTORS*2-1];
   int due_head = 0;
+  int optional_vector = -1;
+  int optional_cycle = -1;
+  bit leaf_seen      [0:MAX_VECTORS-1] = '{default: 1'b0};
   int due_tail = 0;
-  int reset_at [RESETS] = '{default: -1};
-  int reset_cycles [RESETS] = '{6, 1, 2};
+  int reset_at = -1;
+  int reset_cycles [RESETS] = '{6, 1, 1, 1, 1, 1, 1, 1, 2};
+  int reset_offset [RESETS] = '{-1, 0, 1, 2, 3, 4, 5, 6, -1};
   int reset_index = 0;
   int reset_until = -1;
   bit running = 1'b0;
@@ -191,10 +195,8 @@ module ssfe_tile_tb;
           end
           run_start = v;
         end
-      for (int r = 0; r < RESETS; r++)
-        reset_at[r] = run_best + (r + 1) * run_length / (RESETS + 1);
-      $display("tile bench: resets of %0d, %0d and %0d cycles planned at vectors %0d, %0d and %0d, inside a run of %0d vectors on one path",
-               reset_cycles[0], reset_cycles[1], reset_cycles[2], reset_at[0], reset_at[1], reset_at[2], run_length);
+      reset_at = run_best + run_length / 3;
+      $display("tile bench: first reset planned at vector %0d, inside a run of %0d vectors on one path", reset_at, run_length);
     end
   end
 
@@ -219,6 +221,7 @@ module ssfe_tile_tb;
     bit start_now;
     bit step_now;
     int busy_contexts;
+    bit reset_now;
 
     cycle++;
 
@@ -232,13 +235,24 @@ module ssfe_tile_tb;
         if (leaf_valid !== 1'b1)
           fail($sformatf("vector %0d: leaf_valid low in cycle %0d (layer-8 step in cycle %0d)", v, cycle - 1, vector_start[v]));
         else begin
-          leaves_checked++;
+          if (!leaf_seen[v])
+            leaves_checked++;
+          leaf_seen[v] = 1'b1;
           if ($isunknown({leaf_metric, leaf_bits}))
             fail($sformatf("vector %0d: leaf result unknown", v));
           else if (leaf_metric !== case_leaf[v][65:48] || leaf_bits !== case_leaf[v][47:0])
             fail($sformatf("vector %0d: leaf metric %0d bits %012h, expected metric %0d bits %012h",
                            v, leaf_metric, leaf_bits, case_leaf[v][65:48], case_leaf[v][47:0]));
         end
+      end
+      else if (leaf_valid === 1'b1 && optional_cycle == cycle - 1) begin
+        v = optional_vector;
+        if (!leaf_seen[v])
+          leaves_checked++;
+        leaf_seen[v] = 1'b1;
+        if (leaf_metric !== case_leaf[v][65:48] || leaf_bits !== case_leaf[v][47:0])
+          fail($sformatf("vector %0d: leaf in the cycle after reset with metric %0d bits %012h, expected metric %0d bits %012h",
+                         v, leaf_metric, leaf_bits, case_leaf[v][65:48], case_leaf[v][47:0]));
       end
       else if (leaf_valid === 1'b1)
         fail($sformatf("leaf_valid high in cycle %0d with no leaf due", cycle - 1));
@@ -263,15 +277,33 @@ module ssfe_tile_tb;
     for (int c = 0; c < 4; c++)
       if (context_vector[c] >= 0 && cycle - context_start[c] < CONTEXT_CYCLES)
         busy_contexts++;
-    if (running && reset_index < RESETS && reset_at[reset_index] >= 0 && cycle > reset_until &&
-        next_vector >= reset_at[reset_index] &&
-        (busy_contexts >= 3 || next_vector >= reset_at[reset_index] + 40 || next_vector >= vector_total)) begin
+    // Time the one-cycle resets against a layer-1 step still in the pipeline, offset 0 to 6
+    reset_now = 1'b0;
+    if (running && reset_at >= 0 && reset_index < RESETS && cycle > reset_until + 40) begin
+      if (reset_offset[reset_index] >= 0) begin
+        for (int d = due_head; d < due_tail; d++)
+          if (due_cycle[d] == cycle + 7 - reset_offset[reset_index])
+            reset_now = 1'b1;
+      end
+      else if (next_vector >= reset_at)
+        reset_now = busy_contexts >= 3 || next_vector >= reset_at + 40 || next_vector >= vector_total;
+    end
+    if (reset_now) begin
       int restart;
       reset_until = cycle + reset_cycles[reset_index];
       reset_index++;
       rst_n <= 1'b0;
-      while (due_head < due_tail && due_cycle[due_tail-1] > cycle)
+
+      // The tile may register rst_n once, so the leaf due in the next cycle may still come
+      optional_vector = -1;
+      optional_cycle = -1;
+      while (due_head < due_tail && due_cycle[due_tail-1] > cycle) begin
+        if (due_cycle[due_tail-1] == cycle + 1) begin
+          optional_vector = due_vector[due_tail-1];
+          optional_cycle = cycle + 1;
+        end
         due_tail--;
+      end
       restart = next_vector;
       while (restart > 0 && vector_start[restart-1] + LEAF_DELAY > cycle)
         restart--;
@@ -279,6 +311,8 @@ module ssfe_tile_tb;
       next_vector = restart;
       $display("tile bench: reset of %0d cycles in cycle %0d with %0d contexts busy, restarting from vector %0d",
                reset_until - cycle, cycle, busy_contexts, next_vector);
+      if (reset_index == RESETS)
+        reset_at = -1;
     end
 
     // Keep the dropped vectors' steps on the inputs until the reset ends, which the tile must ignore
