@@ -48,34 +48,34 @@ module reduction #(
 
   // Ranking, one cycle after the bank write
 
-  logic search_pending;
-  logic search_bank;
+  logic rank_pending;
+  logic rank_bank;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      search_pending <= 1'b0;
+      rank_pending <= 1'b0;
     end else begin
-      search_pending <= lb_write;
+      rank_pending <= lb_write;
     end
   end
 
   always_ff @(posedge clk) begin
-    search_bank <= lb_bank;
+    rank_bank <= lb_bank;
   end
 
-  logic [17:0]      search_metric [NUM_TILES];
-  logic [PAIRS-1:0] search_order;
+  logic [17:0]      rank_metric [NUM_TILES];
+  logic [PAIRS-1:0] rank_compare;
 
   // select the bank just written
-  for (genvar t = 0; t < NUM_TILES; t++) begin : g_search_leaf
-    assign search_metric[t] = search_bank ? bank_metric[18*(NUM_TILES + t) +: 18]
-                                          : bank_metric[18*t +: 18];
+  for (genvar t = 0; t < NUM_TILES; t++) begin : g_rank_leaf
+    assign rank_metric[t] = rank_bank ? bank_metric[18*(NUM_TILES + t) +: 18]
+                                      : bank_metric[18*t +: 18];
   end
 
   // compare every pair of metrics
   for (genvar i = 0; i < NUM_TILES; i++) begin : g_compare_row
     for (genvar j = i + 1; j < NUM_TILES; j++) begin : g_compare
-      assign search_order[pair(i, j)] = search_metric[i] <= search_metric[j];
+      assign rank_compare[pair(i, j)] = rank_metric[i] <= rank_metric[j];
     end
   end
 
@@ -88,13 +88,13 @@ module reduction #(
     // gate the ranking, open in reset
     clock_gate u_gate (
       .clk         (clk),
-      .enable      ((search_pending && search_bank == 1'(b)) || core_reset),
+      .enable      ((rank_pending && rank_bank == 1'(b)) || core_reset),
       .test_enable (test_enable),
       .gated_clk   (rank_clk)
     );
 
     always_ff @(posedge rank_clk) begin
-      order <= search_order;
+      order <= rank_compare;
     end
 
     assign rank_order[b] = order;
@@ -150,8 +150,8 @@ module reduction #(
 
   // The best leaf is the first of the two minima of a bit, and the counter-hypothesis is the
   // other one. Searching both values at once keeps the best search off the serial path.
-  logic [NUM_TILES-1:0] layer_first_zero [6];
-  logic [NUM_TILES-1:0] layer_first_one  [6];
+  logic [5:0][NUM_TILES-1:0] layer_first_zero;
+  logic [5:0][NUM_TILES-1:0] layer_first_one;
 
   for (genvar k = 0; k < 6; k++) begin : g_search
     logic [NUM_TILES-1:0] member_zero;
@@ -166,114 +166,127 @@ module reduction #(
     assign layer_first_one[k]  = first_member(member_one, layer_order);
   end
 
-  // Hypothesis register
+  // Choice register
 
-  logic                 hyp_valid;
-  logic                 hyp_last;
-  logic                 hyp_bank;
-  logic [NUM_TILES-1:0] hyp_first_zero [6];
-  logic [NUM_TILES-1:0] hyp_first_one  [6];
+  logic                      choice_valid;
+  logic                      choice_last;
+  logic                      choice_bank;
+  logic [5:0][NUM_TILES-1:0] choice_zero;
+  logic [5:0][NUM_TILES-1:0] choice_one;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      hyp_valid <= 1'b0;
+      choice_valid <= 1'b0;
     end else begin
-      hyp_valid <= layer_valid;
+      choice_valid <= layer_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    hyp_last       <= ser_layer == 3'd7;
-    hyp_bank       <= layer_bank;
-    hyp_first_zero <= layer_first_zero;
-    hyp_first_one  <= layer_first_one;
+    choice_last <= ser_layer == 3'd7;
+    choice_bank <= layer_bank;
+    choice_zero <= layer_first_zero;
+    choice_one  <= layer_first_one;
   end
 
-  // LLR format
+  // Difference per bit
 
-  logic [17:0] format_metric [NUM_TILES];
-  logic [47:0] llr_word;
+  logic [17:0] choice_metric [NUM_TILES];
 
   // The metrics are read from the bank one cycle after the search, so a bank must hold its
   // vector through cycle X+8. The issue schedule writes it again at X+11 at the earliest.
-  for (genvar t = 0; t < NUM_TILES; t++) begin : g_format_leaf
-    assign format_metric[t] = hyp_bank ? bank_metric[18*(NUM_TILES + t) +: 18]
-                                       : bank_metric[18*t +: 18];
+  for (genvar t = 0; t < NUM_TILES; t++) begin : g_choice_leaf
+    assign choice_metric[t] = choice_bank ? bank_metric[18*(NUM_TILES + t) +: 18]
+                                          : bank_metric[18*t +: 18];
   end
 
-  for (genvar k = 0; k < 6; k++) begin : g_format
+  logic        difference_valid;
+  logic        difference_last;
+  logic [17:0] difference_magnitude [6];
+  logic [5:0]  difference_negative;
+  logic [5:0]  difference_clip;
+  logic [5:0]  difference_zero;
+
+  for (genvar k = 0; k < 6; k++) begin : g_difference
     logic [17:0] minimum_zero;
     logic [17:0] minimum_one;
     logic        found_zero;
     logic        found_one;
     logic [18:0] zero_ahead;
-    logic [18:0] one_ahead;
+    logic [17:0] one_ahead;
     logic        best_one;
-    logic [17:0] difference;
-    logic [17:0] scaled;
-    logic [6:0]  magnitude;
-    logic [7:0]  llr;
 
     // read both minima
     always_comb begin
       minimum_zero = '0;
       minimum_one  = '0;
       for (int t = 0; t < NUM_TILES; t++) begin
-        minimum_zero |= hyp_first_zero[k][t] ? format_metric[t] : '0;
-        minimum_one  |= hyp_first_one[k][t]  ? format_metric[t] : '0;
+        minimum_zero |= choice_zero[k][t] ? choice_metric[t] : '0;
+        minimum_one  |= choice_one[k][t]  ? choice_metric[t] : '0;
       end
     end
 
-    assign found_zero = |hyp_first_zero[k];
-    assign found_one  = |hyp_first_one[k];
+    assign found_zero = |choice_zero[k];
+    assign found_one  = |choice_one[k];
 
     // subtract both ways and keep the one that is not negative
     assign zero_ahead = {1'b0, minimum_one} - {1'b0, minimum_zero};
-    assign one_ahead  = {1'b0, minimum_zero} - {1'b0, minimum_one};
+    assign one_ahead  = minimum_zero - minimum_one;
     assign best_one   = zero_ahead[18];
-    assign difference = best_one ? one_ahead[17:0] : zero_ahead[17:0];
-    assign scaled     = difference >> cfg_shift;
 
-    always_comb begin
-      if (!(found_zero && found_one)) begin
-        magnitude = cfg_clip;
-      end else if (|scaled[17:7]) begin
-        magnitude = 7'd127;
-      end else begin
-        magnitude = scaled[6:0];
-      end
+    always_ff @(posedge clk) begin
+      difference_magnitude[k] <= best_one ? one_ahead : zero_ahead[17:0];
+      difference_negative[k]  <= found_one && (best_one || !found_zero);
+      difference_clip[k]      <= !(found_zero && found_one);
+      difference_zero[k]      <= !(found_zero || found_one);
     end
-
-    // sign by the best bit, zero without a valid leaf
-    always_comb begin
-      if (!(found_zero || found_one)) begin
-        llr = 8'd0;
-      end else if (found_one && (best_one || !found_zero)) begin
-        llr = -{1'b0, magnitude};
-      end else begin
-        llr = {1'b0, magnitude};
-      end
-    end
-
-    assign llr_word[8*k +: 8] = llr;
   end
-
-  // Word register
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      word_valid <= 1'b0;
+      difference_valid <= 1'b0;
     end else begin
-      word_valid <= hyp_valid;
+      difference_valid <= choice_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    word_data <= llr_word;
-    word_last <= hyp_last;
+    difference_last <= choice_last;
   end
 
-  assign ev_completed   = word_valid && word_last;
-  assign reduction_idle = !ser_start && !ser_active && !hyp_valid && !word_valid;
+  // LLR format
+
+  logic [3:0] format_shift;
+  logic [6:0] format_clip;
+
+  // Copy the static format fields beside the format logic, because each fans out to all six
+  // LLRs and the register block sits elsewhere in the spine.
+  always_ff @(posedge clk) begin
+    format_shift <= cfg_shift;
+    format_clip  <= cfg_clip;
+  end
+
+  // The format logic drives the output side without a register of its own. It takes about half
+  // the cycle, and the rest is left for the flight to the east edge.
+  for (genvar k = 0; k < 6; k++) begin : g_format
+    logic [17:0] scaled;
+    logic [6:0]  saturated;
+    logic [6:0]  magnitude;
+    logic [7:0]  llr;
+
+    assign scaled    = difference_magnitude[k] >> format_shift;
+    assign saturated = (|scaled[17:7]) ? 7'd127 : scaled[6:0];
+    assign magnitude = difference_clip[k] ? format_clip : saturated;
+
+    // sign by the best bit, zero without a valid leaf
+    assign llr = difference_negative[k] ? -{1'b0, magnitude} : {1'b0, magnitude};
+
+    assign word_data[8*k +: 8] = difference_zero[k] ? 8'd0 : llr;
+  end
+
+  assign word_valid     = difference_valid;
+  assign word_last      = difference_last;
+  assign ev_completed   = difference_valid && difference_last;
+  assign reduction_idle = !ser_start && !ser_active && !choice_valid && !difference_valid;
 
 endmodule
