@@ -1,0 +1,58 @@
+# Clock tree
+
+source flow/open.tcl
+read_db $out/7_place.odb
+read_sdc $sdc_func
+source $rc_file
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_clock_routing_layer
+set_dont_use $dont_use_cells
+
+# Estimate clock wires on M5, because the platform's clock figure of 51 ohm/um is nearly three times M5's.
+set_wire_rc -clock -layer M5
+
+# take the SRAM clock pins off the macro tree, to hang them on the register tree afterwards
+set held_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] in $cts_detached_macros} {
+    set iterm [$inst findITerm clk]
+    lappend held_clock_pins [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+
+# build the tree
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter_um
+set_propagated_clock [all_clocks]
+repair_clock_nets
+
+# hang the held clock pins on the nearest leaf net of the tree
+foreach held $held_clock_pins {
+  lassign $held iterm net
+  $iterm connect $net
+}
+if {[llength $held_clock_pins]} {
+  source scripts/macro_clock_taps.tcl
+}
+
+# Read the SDC again now that the tree exists, so that port delays count from the registers' mean arrival.
+set ::clock_tree_built 1
+read_sdc $sdc_func
+estimate_parasitics -placement
+report_clock_skew > $out/reports/8_cts_skew.rpt
+report_stage 8_cts_tree
+
+# repair setup, then hold in both modes
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin_ps
+read_sdc $sdc_shift
+repair_timing -hold -hold_margin $hold_margin_ps
+read_sdc $sdc_func
+
+# legalize
+detailed_placement
+check_placement -verbose
+global_connect
+report_stage 8_cts
+
+write_db $out/8_cts.odb

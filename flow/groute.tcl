@@ -1,0 +1,32 @@
+# Global route
+
+source flow/open.tcl
+read_db $out/8_cts.odb
+set ::clock_tree_built 1
+read_sdc $sdc_func
+source $rc_file
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+
+# route with a quarter of each layer held back for the detailed router
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_clock_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+global_route -congestion_report_file $out/reports/9_congestion.rpt
+report_stage 9_groute_before_repair global_routing
+
+# repair on the routed estimate, then hold in both modes
+repair_design
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin_ps
+read_sdc $sdc_shift
+repair_timing -hold -hold_margin $hold_margin_ps
+read_sdc $sdc_func
+
+# legalize what repair moved and route it again
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -congestion_report_file $out/reports/9_congestion.rpt
+report_stage 9_groute global_routing
+
+write_db $out/9_groute.odb

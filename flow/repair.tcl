@@ -1,0 +1,23 @@
+# Repair and detailed placement
+
+source flow/open.tcl
+read_db $out/6_place.odb
+read_sdc $sdc_func
+source $rc_file
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_clock_routing_layer
+set_dont_use $dont_use_cells
+
+# buffer the ports and repair slew, capacitance and fanout
+estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+repair_design
+report_stage 7_repair_design
+
+# legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+report_stage 7_detail_place
+
+write_db $out/7_place.odb

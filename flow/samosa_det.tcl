@@ -1,0 +1,82 @@
+# Detector top settings
+
+# design
+set design samosa_det
+set sdc_func constraints/samosa_det.sdc
+set sdc_shift constraints/samosa_det_shift.sdc
+set place_vts {LVT RVT}
+set synth_macros {fakeram_256x64}
+set block_lefs {build/ssfe_tile/views/ssfe_tile.lef}
+set block_views {build/ssfe_tile/views/ssfe_tile_CORNER.lib}
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_routing_layer M4
+set max_clock_routing_layer M7
+
+# synthesis
+set clock_period_ps 1111
+set synth_vts {LVT}
+set synth_black_boxes {ssfe_tile}
+
+# floorplan
+set outline_script flow/top_outline.tcl
+set macro_script flow/top_macros.tcl
+set pin_script flow/top_pins.tcl
+set west_strip_um 9.936
+set channel_max_um 10
+set tile_channel_um 4.32
+set spine_height_um 89.64
+set south_margin_um 2.16
+set east_margin_um 2.592
+set side_pin_layers {M4 M6}
+set south_pin_layers {M7}
+set south_pin_spacing_um 0.5
+set pin_depth_um 0.3
+
+# taps
+set macro_halo_um 2
+
+# power grid
+set pdn_script flow/top_pdn.tcl
+set strap_pitch_um 5.4
+set strap_m5_um 0.12
+set strap_m6_um 0.288
+set strap_m7_um 0.544
+set strap_m7_pitch_um 10.8
+set mesh_um 1.6
+set mesh_pitch_um 21.6
+set sram_strap_pitch_um 3.6
+set sram_strap_offset_um 1.2
+
+# scan
+set scan_chains 48
+set scan_enable_port scan_en
+set stitch_band_um 1.08
+set stitch_script scripts/top_scan_stitch.tcl
+set tile_chains build/ssfe_tile/ssfe_tile.chains
+set chain_max_flops 1200
+
+# placement
+set place_scripts {scripts/port_registers.tcl}
+set port_register_inset_um 1.0
+set place_density 0.35
+set port_buffer BUFx2_ASAP7_75t_L
+
+# clock tree
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_cluster_size 20
+set cts_cluster_diameter_um 30
+set cts_detached_macros {fakeram_256x64}
+set setup_margin_ps 10
+set hold_margin_ps 10
+
+# routing
+set route_adjustment 0.25
+set fill_cells {}
+foreach vt {L R} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+set physical_cells [concat TAPCELL_ASAP7_75t_L $fill_cells]
