@@ -36,6 +36,7 @@ module samosa_det_tb;
   localparam int READY_TOGGLE = 1;
   localparam int READY_BURSTS = 2;
   localparam int READY_LOW    = 3;
+  localparam int READY_COUNT  = 4;
 
   // Handshake phases at which a reset is applied
   localparam int PHASE_PENDING         = 0;
@@ -136,6 +137,7 @@ module samosa_det_tb;
   int rmat_hold_cycles = 0;
   int ready_mode = 0;
   int burst_max = 0;
+  int ready_target = 0;
   bit enable_off = 1'b0;
   bit outputs_live = 1'b0;
   bit reg_outputs_live = 1'b0;
@@ -171,6 +173,7 @@ module samosa_det_tb;
   int          reg_release_edges = 0;
   int          reg_last_low = 0;
   bit          ack_seen = 1'b0;
+  bit          rdata_cleared = 1'b0;
   logic [31:0] ack_data = '0;
   int          ack_core_cycle = 0;
 
@@ -458,6 +461,7 @@ module samosa_det_tb;
         end
       end
       READY_LOW: llr_ready <= 1'b0;
+      READY_COUNT: llr_ready <= words_received < ready_target;
       default: llr_ready <= 1'b1;
     endcase
   end
@@ -491,6 +495,14 @@ module samosa_det_tb;
       reg_reset_acted = 1'b1;
     if (in_reset && reg_ack !== 1'b0)
       fail("reg_ack high while the register port is in reset");
+
+    // Check reg_rdata from the register-port reset to the next acknowledge
+    if (in_reset)
+      rdata_cleared = 1'b1;
+    else if (reg_ack === 1'b1)
+      rdata_cleared = 1'b0;
+    if (rdata_cleared && reg_reset_acted && reg_ack === 1'b0 && reg_rdata !== '0)
+      fail($sformatf("reg_rdata reads %08h after a register-port reset, before any acknowledge", reg_rdata));
 
     // Acknowledge only a request, and hold the read data while acknowledged
     if (reg_ack === 1'b1 && !ack_seen) begin
@@ -538,6 +550,8 @@ module samosa_det_tb;
       return;
     end
     rdata = reg_rdata;
+    if (write && rdata !== '0)
+      fail($sformatf("reg_rdata reads %08h on the acknowledge of a write to address %03h", rdata, address));
     drop_request();
     waited = 0;
     do begin
@@ -1329,7 +1343,50 @@ module samosa_det_tb;
                        vectors_accepted, CREDIT_WORDS, CREDIT_WORDS / 8));
       ready_mode = READY_HIGH;
     end
+    step_full_store(110);
     finish_case(0);
+  endtask
+
+  // Refill the full output store one vector at a time, so that it sits full for a few cycles with
+  // its write position eight words on. Eight is prime to the 55 rows behind the output register,
+  // so every 55 steps put that position on every row.
+  task automatic step_full_store(input int steps);
+    int waited;
+    ready_mode = READY_LOW;
+    waited = 0;
+    while (8 * vectors_accepted - words_received < CREDIT_WORDS && waited < CASE_TIMEOUT) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (vectors_accepted + steps > accept_total)
+      fatal($sformatf("case %s has %0d vectors left, too few for %0d store steps",
+                      case_name, accept_total - vectors_accepted, steps));
+    $display("store steps: %0d words owed, stepping the full store %0d times", 8 * vectors_accepted - words_received, steps);
+    for (int step = 0; step < steps; step++) begin
+
+      // Wait for the newest vector's words
+      wait_cycles(LATENCY_LIMIT + 6);
+      if (8 * vectors_accepted - words_received != CREDIT_WORDS)
+        fail($sformatf("store step %0d: %0d words owed, expected a full store of %0d",
+                       step, 8 * vectors_accepted - words_received, CREDIT_WORDS));
+
+      // Send one vector's words and stall again
+      ready_target = words_received + 8;
+      ready_mode = READY_COUNT;
+      waited = 0;
+      while (words_received < ready_target && waited < CASE_TIMEOUT) begin
+        @(posedge clk);
+        waited++;
+      end
+      ready_mode = READY_LOW;
+      if (words_received != ready_target)
+        fail($sformatf("store step %0d: %0d words sent, expected %0d", step, words_received, ready_target));
+      wait_vectors(vectors_accepted + 1, "store step");
+      if (step % 11 == 10)
+        $display("store steps: %0d done, %0d words checked", step + 1, words_received);
+    end
+    wait_cycles(LATENCY_LIMIT + 6);
+    ready_mode = READY_HIGH;
   endtask
 
   // Bursts after idle, after a wait on a filling half, and after enable was clear
