@@ -1,0 +1,81 @@
+====
+Runs
+====
+
+Every run that decided something is listed here, failed ones too. The figures come from the flow's
+own reports (``build/LEVEL/reports``) at the SS corner, with an ideal clock, 5% derates and 30 ps of
+setup uncertainty, on placement parasitics. No run has reached the clock tree or routing yet, so the
+hold, overflow and DRC columns stay empty. Cell counts are placed instances without taps and fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 14 11 11 8 9 8 15
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area and cells
+   * - tile-p1
+     - tile loop, first version
+     - detailed placement
+     - -23.9
+     - -0.045
+     - not timed
+     - not routed
+     - not routed
+     - 2,176 um2 after scan swap, 15,770 synthesized cells
+   * - tile-p2
+     - carry-save reciprocal product
+     - detailed placement
+     - +28.5
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 2,232 um2, 16,050 cells
+   * - tile-p3
+     - metric over two stages
+     - detailed placement
+     - +80.7
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 2,227.5 um2 synthesized, 17,903 placed cells, die 81.648 x 51.840 um
+   * - top-p1
+     - best-first reduction
+     - detailed placement
+     - -342.9
+     - -78.4
+     - not timed
+     - not routed
+     - not routed
+     - 49,425 synthesized cells
+   * - top-p2
+     - as top-p1, port registers moved after global placement
+     - detailed placement
+     - -528.9
+     - -123.1
+     - not timed
+     - not routed
+     - not routed
+     - as top-p1
+   * - top-p3
+     - per-bit minima reduction, port registers fixed first
+     - detailed placement
+     - -280.7
+     - -72.0
+     - not timed
+     - not routed
+     - not routed
+     - 56,808 placed cells, die 749.088 x 197.640 um
+
+The records:
+
+* ``tile-placement.rst``: the tile from tile-p1 to tile-p3.
+* ``top-placement.rst``: the top from top-p1 to top-p3, and what is still open.
