@@ -897,14 +897,26 @@ kept.
    * - PATH registers (16 x 16) and counters (9 x 32)
      - 544
 
-.. list-table:: Measured sizes (filled in after the first synthesis)
+.. list-table:: Measured sizes (runs tile-p3 and top-p3)
    :header-rows: 1
 
    * - Figure
-     - Value
-   * - Tile cells, placed
-     - not yet measured
-   * - Top cells of its own, placed
-     - not yet measured
-   * - Chosen tile count N
-     - 16 (planned), not yet confirmed
+     - Synthesized
+     - Placed
+   * - Tile cells
+     - 17,709
+     - 17,903
+   * - Top cells of its own
+     - 49,425
+     - 56,808
+   * - Tile flops, top flops
+     - 1,997, 10,200
+     -
+   * - Total at N = 16 (16 tiles and the top)
+     - 332,769
+     - 343,256
+
+N = 16 comes nearest to 338,000: 16 x 17,903 + 56,808 = 343,256 placed cells, against 307,450 at
+N = 14. The top is three times its planned 18,000 cells because its registers (about 10,200 flops)
+and the reduction (about 15,000 cells) were underestimated, so the planned size is corrected to
+about 57,000 placed cells and the function is kept. The tile is below its planned 20,000 cells.
