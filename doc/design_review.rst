@@ -82,7 +82,7 @@ marked *planned* are not written yet.
      - Every clock gate is open while its domain's reset is asserted, and valid bits, pointers and
        credit counters are ungated.
      - ``test=leaf_reset`` (a core reset swept over the cycle after a leaf-bank write, then 250
-       cycles of ``llr_ready`` low) and the ``four_state`` check (planned)
+       cycles of ``llr_ready`` low) and the ``four_state`` check (``make check-four-state``)
    * - E4
      - A registered ``llr_ready`` cannot pace the output, so a word is shown twice or lost, or the
        rate halves. The same holds for ``vec_valid``.
@@ -148,7 +148,7 @@ marked *planned* are not written yet.
      - medium
      - Both edges are synchronized, by a second two-flop stage after the first.
      - ``test=core_reset`` and ``test=reg_reset`` (no transfer while a domain is in reset, an access
-       in the first cycle after each reset) and the ``four_state`` check (planned)
+       in the first cycle after each reset) and the ``four_state`` check (``make check-four-state``)
    * - F4
      - After a core reset during an R load, the rest of the slot was stored from address 0,
        misaligned, and used as valid R.
