@@ -194,9 +194,10 @@ module issue_ctrl (
   // Leaf bank and serializer events
 
   // The layer-1 step is prepared in cycle S+26. Its leaves are on the tile outputs in cycle S+35
-  // and the serializer takes them in cycle S+37 plus the serializer wait.
+  // and the serializer takes them in cycle X, S+37 plus the serializer wait. ser_start comes two
+  // cycles early, in cycle X-2, because the reduction registers its selects and then the layer.
   logic [8:0]  lb_line;
-  logic [13:0] ser_line;
+  logic [11:0] ser_line;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -206,7 +207,7 @@ module issue_ctrl (
       ser_bank <= 1'b0;
     end else begin
       lb_line  <= (lb_line >> 1) | (9'(step_last) << 8);
-      ser_line <= (ser_line >> 1) | (step_last ? 14'b1 << (4'd10 + 4'(step_wait)) : 14'b0);
+      ser_line <= (ser_line >> 1) | (step_last ? 12'b1 << (4'd8 + 4'(step_wait)) : 12'b0);
       lb_bank  <= lb_bank ^ lb_write;
       ser_bank <= ser_bank ^ ser_start;
     end

@@ -46,6 +46,15 @@ module reduction #(
     return first;
   endfunction
 
+  // Tiles t and t + NUM_TILES/2 face each other across the spine, and a group is two neighbouring
+  // columns of them. The bank and layer selects are registered once for every tile or group.
+  localparam int COLUMNS = NUM_TILES / 2;
+  localparam int GROUPS  = (COLUMNS + 1) / 2;
+
+  function automatic int group_of(input int tile);
+    return (tile % COLUMNS) / 2;
+  endfunction
+
   // Ranking, one cycle after the bank write
 
   logic rank_pending;
@@ -102,51 +111,100 @@ module reduction #(
 
   // Serializer
 
-  logic       ser_active;
-  logic       ser_bank_held;
-  logic [2:0] ser_layer;
+  // ser_start and ser_bank arrive in cycle X-2. Each group registers its own one-hot select over
+  // bank and layer from them, so no select net spans the banks and no layer multiplexer is needed.
+  // The selected layer is then registered beside the search, so the flight from the banks has a
+  // cycle of its own. A select shifts to the next layer every cycle and leaves after layer 8.
+  logic [1:0][7:0] search_select [GROUPS];
+  logic [1:0]      search_bank   [GROUPS];
 
-  // The layer count wraps to 0 after layer 8 and rests there, so layer 1 needs no select on
-  // ser_start. Only the bank select depends on ser_start in the search cycle.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_select
+    logic [1:0][7:0] next_select;
+
+    for (genvar b = 0; b < 2; b++) begin : g_bank
+      assign next_select[b] = ser_start ? {7'd0, ser_bank == 1'(b)} : {search_select[g][b][6:0], 1'b0};
+      assign search_bank[g][b] = |search_select[g][b];
+    end
+
+    // Load only while a search starts or runs. The copies then depend on their own state, which
+    // keeps synthesis from merging them into one register.
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        search_select[g] <= '0;
+      end else if (ser_start || search_bank[g] != 2'b00) begin
+        search_select[g] <= next_select;
+      end
+    end
+  end
+
+  logic select_active;
+  logic select_last;
+
+  assign select_active = search_bank[0] != 2'b00;
+  assign select_last   = search_select[0][0][7] || search_select[0][1][7];
+
+  // Layer window
+
+  logic [5:0]           window_bits   [NUM_TILES];
+  logic [NUM_TILES-1:0] window_valid;
+  logic [1:0]           window_bank   [GROUPS];
+  logic                 window_active;
+  logic                 window_last;
+
+  // register the layer bits of the selected bank
+  for (genvar t = 0; t < NUM_TILES; t++) begin : g_window
+    localparam int G = group_of(t);
+
+    logic [15:0] select_flat;
+    logic [5:0]  selected_bits;
+
+    // Index a flat copy of the select, because Icarus rejects loop variables as indices into
+    // the packed two-dimensional select.
+    assign select_flat = search_select[G];
+
+    always_comb begin
+      selected_bits = '0;
+      for (int b = 0; b < 2; b++) begin
+        for (int layer = 0; layer < 8; layer++) begin
+          selected_bits |= {6{select_flat[8*b + layer]}} & bank_bits[48*(NUM_TILES*b + t) + 6*layer +: 6];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      window_bits[t]  <= selected_bits;
+      window_valid[t] <= (search_bank[G][0] && bank_valid[t]) || (search_bank[G][1] && bank_valid[NUM_TILES + t]);
+    end
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_window_bank
+    always_ff @(posedge clk) begin
+      window_bank[g] <= search_bank[g];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      ser_active <= 1'b0;
-      ser_layer  <= 3'd0;
-    end else if (ser_start) begin
-      ser_active <= 1'b1;
-      ser_layer  <= 3'd1;
-    end else if (ser_active) begin
-      ser_active <= ser_layer != 3'd7;
-      ser_layer  <= ser_layer + 3'd1;
+      window_active <= 1'b0;
+    end else begin
+      window_active <= select_active;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ser_start) begin
-      ser_bank_held <= ser_bank;
-    end
+    window_last <= select_last;
   end
-
-  logic layer_valid;
-  logic layer_bank;
-
-  assign layer_valid = ser_start || ser_active;
-  assign layer_bank  = ser_start ? ser_bank : ser_bank_held;
 
   // Minimum search per bit value
 
-  logic [5:0]           layer_bits [NUM_TILES];
-  logic [NUM_TILES-1:0] layer_leaf_valid;
-  logic [PAIRS-1:0]     layer_order;
+  logic [PAIRS-1:0] layer_order;
 
-  // select the bank and layer
-  for (genvar t = 0; t < NUM_TILES; t++) begin : g_layer_leaf
-    assign layer_bits[t]       = layer_bank ? bank_bits[48*(NUM_TILES + t) + 6*ser_layer +: 6]
-                                            : bank_bits[48*t + 6*ser_layer +: 6];
-    assign layer_leaf_valid[t] = layer_bank ? bank_valid[NUM_TILES + t] : bank_valid[t];
+  // spread the order bits over the group selects
+  for (genvar p = 0; p < PAIRS; p++) begin : g_layer_order
+    localparam int G = p * GROUPS / PAIRS;
+
+    assign layer_order[p] = (window_bank[G][0] && rank_order[0][p]) || (window_bank[G][1] && rank_order[1][p]);
   end
-
-  assign layer_order = layer_bank ? rank_order[1] : rank_order[0];
 
   // The best leaf is the first of the two minima of a bit, and the counter-hypothesis is the
   // other one. Searching both values at once keeps the best search off the serial path.
@@ -158,8 +216,8 @@ module reduction #(
     logic [NUM_TILES-1:0] member_one;
 
     for (genvar t = 0; t < NUM_TILES; t++) begin : g_member
-      assign member_zero[t] = layer_leaf_valid[t] && !layer_bits[t][k];
-      assign member_one[t]  = layer_leaf_valid[t] && layer_bits[t][k];
+      assign member_zero[t] = window_valid[t] && !window_bits[t][k];
+      assign member_one[t]  = window_valid[t] && window_bits[t][k];
     end
 
     assign layer_first_zero[k] = first_member(member_zero, layer_order);
@@ -170,7 +228,7 @@ module reduction #(
 
   logic                      choice_valid;
   logic                      choice_last;
-  logic                      choice_bank;
+  logic [1:0]                choice_select [NUM_TILES];
   logic [5:0][NUM_TILES-1:0] choice_zero;
   logic [5:0][NUM_TILES-1:0] choice_one;
 
@@ -178,15 +236,25 @@ module reduction #(
     if (core_reset) begin
       choice_valid <= 1'b0;
     end else begin
-      choice_valid <= layer_valid;
+      choice_valid <= window_active;
     end
   end
 
   always_ff @(posedge clk) begin
-    choice_last <= ser_layer == 3'd7;
-    choice_bank <= layer_bank;
+    choice_last <= window_last;
     choice_zero <= layer_first_zero;
     choice_one  <= layer_first_one;
+  end
+
+  // Register a bank select for every tile, so that each select drives only its own tile's metric
+  // read. A copy takes its own leaf's valid bit, which keeps synthesis from merging the copies. An
+  // invalid leaf is never chosen, so its metric is not needed.
+  for (genvar t = 0; t < NUM_TILES; t++) begin : g_choice_select
+    localparam int G = group_of(t);
+
+    always_ff @(posedge clk) begin
+      choice_select[t] <= {window_bank[G][1] && bank_valid[NUM_TILES + t], window_bank[G][0] && bank_valid[t]};
+    end
   end
 
   // Difference per bit
@@ -196,8 +264,8 @@ module reduction #(
   // The metrics are read from the bank one cycle after the search, so a bank must hold its
   // vector through cycle X+8. The issue schedule writes it again at X+11 at the earliest.
   for (genvar t = 0; t < NUM_TILES; t++) begin : g_choice_leaf
-    assign choice_metric[t] = choice_bank ? bank_metric[18*(NUM_TILES + t) +: 18]
-                                          : bank_metric[18*t +: 18];
+    assign choice_metric[t] = ({18{choice_select[t][0]}} & bank_metric[18*t +: 18])
+                              | ({18{choice_select[t][1]}} & bank_metric[18*(NUM_TILES + t) +: 18]);
   end
 
   logic        difference_valid;
@@ -287,6 +355,6 @@ module reduction #(
   assign word_valid     = difference_valid;
   assign word_last      = difference_last;
   assign ev_completed   = difference_valid && difference_last;
-  assign reduction_idle = !ser_start && !ser_active && !choice_valid && !difference_valid;
+  assign reduction_idle = !ser_start && !select_active && !window_active && !choice_valid && !difference_valid;
 
 endmodule
