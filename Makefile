@@ -108,7 +108,7 @@ top: top-place
 # layout pictures of a placed or routed level, for review
 build/%/picture.png: build/%/7_place.odb scripts/layout_boxes.tcl scripts/layout_image.py
 	DESIGN=$* ODB=$< BOXES=build/$*/picture.boxes $(OPENROAD) scripts/layout_boxes.tcl > /dev/null
-	$(PYTHON_EXE) scripts/layout_image.py build/$*/picture.boxes $@ 1600
+	PICTURE_SKIP=pin,strap_M7,strap_M8,strap_M9 $(PYTHON_EXE) scripts/layout_image.py build/$*/picture.boxes $@ 1600
 
 # CI gate on the tile: placed, constrained, legal and supplied, and true to the floorplan and scan targets
 ci-tile: build/ssfe_tile/7_place.odb

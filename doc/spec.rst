@@ -197,6 +197,15 @@ of at most three, so its write comes at edge X+12 or later, three cycles after t
 read. Each bank has its own ranking register (the 120 pairwise compares of 16 metrics), written at
 edge S+37 and read with the bank.
 
+The banks spread over tens of microns of the spine, so no select fans out across them in the
+search cycle. The issue controller starts the serializer two cycles ahead of the layer-1 search
+(``ser_start`` and ``ser_bank`` in cycle X-2). Each group of four tiles (tiles 2c, 2c+1, 2c+8 and
+2c+9, which face each other across the spine) has its own registered one-hot select over bank and
+layer. In cycle X+L-2 the selected layer's six bits and the valid bit of every tile are copied into
+a window register beside the search, and the search of layer L in cycle X+L-1 reads the window. Each
+tile also has its own bank select for the metric read. The copies differ in their load terms, so
+synthesis keeps them apart.
+
 Output credit
 -------------
 
@@ -897,7 +906,7 @@ kept.
    * - PATH registers (16 x 16) and counters (9 x 32)
      - 544
 
-.. list-table:: Measured sizes (runs tile-p3 and top-p3)
+.. list-table:: Measured sizes (runs tile-p3 and top-p4)
    :header-rows: 1
 
    * - Figure
@@ -907,16 +916,16 @@ kept.
      - 17,709
      - 17,903
    * - Top cells of its own
-     - 49,425
-     - 56,808
+     - 50,152
+     - 55,967
    * - Tile flops, top flops
-     - 1,997, 10,200
+     - 1,997, 10,431
      -
    * - Total at N = 16 (16 tiles and the top)
-     - 332,769
-     - 343,256
+     - 333,496
+     - 342,415
 
-N = 16 comes nearest to 338,000: 16 x 17,903 + 56,808 = 343,256 placed cells, against 307,450 at
-N = 14. The top is three times its planned 18,000 cells because its registers (about 10,200 flops)
+N = 16 comes nearest to 338,000: 16 x 17,903 + 55,967 = 342,415 placed cells, against 306,609 at
+N = 14. The top is three times its planned 18,000 cells because its registers (about 10,400 flops)
 and the reduction (about 15,000 cells) were underestimated, so the planned size is corrected to
-about 57,000 placed cells and the function is kept. The tile is below its planned 20,000 cells.
+about 56,000 placed cells and the function is kept. The tile is below its planned 20,000 cells.

@@ -74,8 +74,17 @@ hold, overflow and DRC columns stay empty. Cell counts are placed instances with
      - not routed
      - not routed
      - 56,808 placed cells, die 749.088 x 197.640 um
+   * - top-p4
+     - selects registered per group of tiles
+     - detailed placement
+     - -57.9
+     - -0.50
+     - not timed
+     - not routed
+     - not routed
+     - 50,152 synthesized, 55,967 placed cells, die 749.088 x 197.640 um
 
 The records:
 
 * ``tile-placement.rst``: the tile from tile-p1 to tile-p3.
-* ``top-placement.rst``: the top from top-p1 to top-p3, and what is still open.
+* ``top-placement.rst``: the top from top-p1 to top-p4, and what is still open.

@@ -1,5 +1,5 @@
 ====================
-Top placement, p1-p3
+Top placement, p1-p4
 ====================
 
 The top was placed with the tiles as macros (the abstract and Liberty views of tile-p3), the eight
@@ -62,7 +62,54 @@ and no broadcast or leaf flight fails. What is left lies in the reduction at the
                                -280.7   slack (VIOLATED)
 
 ``ser_layer`` reaches the layer select of every leaf through five buffer levels (665 ps) before
-650 ps of logic, and the bank choice fans out to every metric read in the same way. The placed
+650 ps of logic, and the bank choice fans out to every metric read in the same way.
+
+top-p4
+======
+
+The selects were taken off the search cycle. ``ser_start`` now comes two cycles ahead of the
+layer-1 search. Each group of four tiles has its own registered one-hot select over bank and
+layer, the chosen layer's bits and valid bits are copied into a window register beside the search,
+and each tile has its own bank select for the metric read. The copies differ in their load terms,
+because Yosys merged identical copies even with a keep attribute. The interface timing is
+unchanged (first word in X+3, latency 54, 8.00 cycles per vector in the bench). This run was made in
+a scratch copy of the repository at the flow of ``b34e2e0`` and the RTL of ``a1428fb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-p3
+     - top-p4
+   * - WNS / TNS after detailed placement
+     - -280.7 ps / -72.0 ns
+     - -57.9 ps / -0.50 ns
+   * - Search endpoints failing, worst
+     - 192, -280.7 ps
+     - 0, +191.5 ps
+   * - Metric difference endpoints failing, worst
+     - 108, -280.7 ps
+     - 0, +35.5 ps
+   * - Output buffer rows failing
+     - 60
+     - 0
+   * - Failing endpoints
+     - 366
+     - 15
+   * - Synthesized cells, flops
+     - 49,425, 10,220
+     - 50,152, 10,431
+
+All 15 failing endpoints in top-p4 are the credit return from the east edge to the vector input at
+the west edge, about 410 ps of it wire::
+
+   Startpoint: u_llr_output.sent_reg
+   Endpoint: u_vec_input.dec_address[6]_reg
+                                -57.9   slack (VIOLATED)
+
+A register on that path would lengthen the credit loop, which is exactly 56 cycles for 56 words,
+so it would need a 57th word in the output buffer to keep one vector per 8 cycles. The flow does not
+run repair_timing before the clock tree yet, so this figure is before any setup repair. The placed
 picture is ``samosa_det_place.png``.
 
 Not checked

@@ -1,5 +1,6 @@
 # Layout picture
 
+import os
 import sys
 
 import klayout.db as db
@@ -26,6 +27,9 @@ styles = {
     "die": (0xffffff, False),
 }
 
+# leave out the kinds named in PICTURE_SKIP, such as the M9 supply pins that hide a top's tiles
+skip = set(filter(None, os.environ.get("PICTURE_SKIP", "").split(",")))
+
 # build a layout with one layer for each kind
 layout = db.Layout()
 layout.dbu = 0.001
@@ -34,7 +38,7 @@ layers = {kind: layout.layer(index + 1, 0) for index, kind in enumerate(styles)}
 with open(boxes_file) as stream:
     for line in stream:
         kind, *numbers = line.split()
-        if kind in layers:
+        if kind in layers and kind not in skip:
             top.shapes(layers[kind]).insert(db.DBox(*map(float, numbers)))
 
 # render

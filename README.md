@@ -7,32 +7,32 @@ LDPC decoder. It is hardened on ASAP7 as two levels: the path tile `ssfe_tile`, 
 placed 16 times, and the top `samosa_det`, which holds the spine logic, eight 256x64 SRAMs for the
 R factors and the tiles.
 
-![Top placed, run top-p3: SRAMs at the west end, two mirrored rows of eight tiles, spine logic between them](runs/samosa_det_place.png)
+![Top placed, run top-p4: SRAMs at the west end, two mirrored rows of eight tiles, spine logic between them](runs/samosa_det_place.png)
 
 **Status: not signed off.** Both levels are placed on their designed floorplans. Neither level has a
-clock tree, routing or GDS yet, and the top misses setup at placement inside the reduction. Every
+clock tree, routing or GDS yet, and the top misses setup at placement by 57.9 ps on the credit return across the die. Every
 open item stands in `signoff/pending`.
 
 ## Targets and measured results
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Core clock 1.111 ns at SS, setup | tile +80.7 ps; top -280.7 ps (reduction search) at detailed placement, ideal clock | tile-p3, top-p3 |
+| Core clock 1.111 ns at SS, setup | tile +80.7 ps; top -57.9 ps (credit return, 15 endpoints) at detailed placement, ideal clock, before setup repair | tile-p3, top-p4 |
 | Hold at FF, 8 ps uncertainty | not run yet | |
-| Register-port clock 5 ns, asynchronous | no failing path at placement | top-p3 |
-| Port budgets: vector 722 ps, R 500 ps, LLR 444 ps, register port 2 ns | no failing port path at placement | top-p3 |
+| Register-port clock 5 ns, asynchronous | no failing path at placement | top-p4 |
+| Port budgets: vector 722 ps, R 500 ps, LLR 444 ps, register port 2 ns | no failing port path at placement | top-p4 |
 | One vector per 8 cycles | 8.00 cycles per vector | bench, test=workload |
 | Last LLR within 56 cycles | 54 cycles, worst vector | bench, test=workload |
 | Recursion of exactly 4 cycles | 4 cycles, by the tile's schedule | tile bench, all runs |
 | Tile utilization 58%, 1.6:1 | core sized at 58% of the synthesized scan cells, 1.59:1 | tile-p3 |
-| Top channels at most 10 um | 9.632 um (SRAM), 4.32 um (between tiles) | top-p3, `check-channels` |
-| SLVT at most 25% of cells per level | 0% at both levels | tile-p3, top-p3, `check-vt` |
+| Top channels at most 10 um | 9.632 um (SRAM), 4.32 um (between tiles) | top-p4, `check-channels` |
+| SLVT at most 25% of cells per level | 0% at both levels | tile-p3, top-p4, `check-vt` |
 | Static IR drop 3% (top 2%, tile 1%) | not run yet | |
-| About 338,000 cells placed | 343,256 (16 x 17,903 + 56,808) | tile-p3, top-p3 |
+| About 338,000 cells placed | 342,415 (16 x 17,903 + 55,967) | tile-p3, top-p4 |
 | Bit-exact against the reference model | all 12 top and 5 tile runs pass | bench |
 
-The runs are described in `runs/README.rst`. The figures come from commit `b34e2e0` and the RTL of
-`d20f3fc`.
+The runs are described in `runs/README.rst`. The figures come from the flow of commit `b34e2e0` and the RTL of
+`a1428fb`; the bench figures from the RTL of `a1428fb`.
 
 ## Layout of the repository
 
@@ -74,10 +74,12 @@ thread count.
 
 ## Known open items
 
-- The top's reduction misses 1.111 ns at placement by up to 281 ps (`runs/top-placement.rst`).
+- The top misses 1.111 ns at placement by 57.9 ps on the credit return from the east edge to the
+  west edge (`runs/top-placement.rst`). The flow runs no setup repair before the clock tree yet.
 - No clock tree, routing, GDS, IR drop, DRC or LVS at either level, and no hand-off views beyond
   the placed tile's abstract and Liberty models.
-- Three control mutants survive at the top (a leaf register enable, the read-data reload of the
-  register port, one output-buffer row enable). The bars are met, and better tests are open.
+- One control mutant survives at the top: the tile's leaf register enable held open, which changes
+  no top output, because the leaf banks capture the leaf bus only on a write. The interface does not
+  say that the leaf outputs hold between results, so the tile bench does not check it.
 - The tie rule (ties to the lower tile index) cannot be seen at the LLR port, because tied leaves
   give an LLR magnitude of 0 on every bit where they differ.
