@@ -88,3 +88,4 @@ The records:
 
 * ``tile-placement.rst``: the tile from tile-p1 to tile-p3.
 * ``top-placement.rst``: the top from top-p1 to top-p4, and what is still open.
+* ``own-checks.rst``: each of the project's own checks failing once on a bad input.

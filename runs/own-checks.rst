@@ -1,0 +1,65 @@
+================================
+Own checks seen failing on input
+================================
+
+Every check that the project writes was run once on a deliberately bad input, kept out of the
+repository, and failed as below. The same checks pass on tile-p3 and top-p4 (the top's scan shift on
+top-p3, its clock tree not yet, because no level has a tree).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``check_floorplan.tcl`` pins, pin_order
+     - ``bc_vector[5]`` moved to the south edge of the tile
+     - FAIL on pins and pin_order
+   * - ``check_floorplan.tcl`` layers
+     - ``leaf_bits[3]`` pin put on M7
+     - FAIL on pins and layers
+   * - ``check_floorplan.tcl`` chains, scan_enable
+     - one SI disconnected, one SE moved to a data net
+     - FAIL, 49 flops off the chains
+   * - ``check_floorplan.tcl`` settings, utilization
+     - settings with 50% utilization and M7 routing
+     - FAIL on both
+   * - ``check_floorplan.tcl`` macro_orient
+     - one tile of the south row turned MX
+     - FAIL
+   * - ``check_floorplan.tcl`` keepouts
+     - a tap moved inside an SRAM keep-out
+     - FAIL
+   * - ``check_flow.tcl`` sdc_names
+     - SDC with ``scan_en`` misspelt
+     - FAIL
+   * - ``check_flow.tcl`` constrained
+     - SDC without output delays
+     - FAIL, 71 outputs without set_output_delay
+   * - ``check_flow.tcl`` supply_pins
+     - one cell's VDD disconnected
+     - FAIL
+   * - ``check_flow.tcl`` macros, grid
+     - an SRAM moved onto a tile
+     - FAIL on macros (overlap), grid_VDD and grid_VSS
+   * - ``check_four_state.sh``
+     - ``llr_valid`` without its reset; ``scan_out`` undriven; a syntax error; a missing file; a
+       one-second time limit
+     - FAIL in every case (625 and 1,188 unknown outputs in the first two)
+   * - ``check_scan_shift.py``
+     - one tile flop bypassed in a copy of the database; a missing, unreadable or short chain file;
+       a 5 s time limit
+     - FAIL in every case (1 of 4 chains, 24 wrong bits, in the first)
+   * - ``check_vt_share.py``
+     - a third of the tile's LVT cells swapped to SLVT; a cell of unknown Vt; a missing database
+     - FAIL (32.6% in the first)
+   * - ``check_channels.tcl``
+     - tile 0 moved 1 um east; 12 um of spine cells cleared above tile 2; an unplaced database
+     - FAIL (10.632 um and 12.150 um)
+   * - ``check_clock_tree.py``
+     - the placed tile without a tree; a stock tree on the placed top
+     - FAIL (no tree; tiles -942 to -274 ps from the top's mean at SS)
+   * - ``model/selftest.py``
+     - one expected metric changed from 123,776 to 123,777
+     - FAIL, 1 of 56 checks
