@@ -164,7 +164,7 @@ own-checks: $(OWN_CHECKS)
 .PHONY: own-checks $(OWN_CHECKS)
 
 # whole sign-off of both levels from a clean checkout, then the own checks; run with make -k
-signoff: tile-place tile-views top-place
+signoff: tile-gds tile-views top-gds
 	-$(SIGNOFF) run signoff/ssfe_tile.toml -j $(NUM_THREADS)
 	-$(SIGNOFF) run signoff/samosa_det.toml -j $(NUM_THREADS) 
 	$(MAKE) -k own-checks

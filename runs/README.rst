@@ -4,8 +4,8 @@ Runs
 
 Every run that decided something is listed here, failed ones too. The figures come from the flow's
 own reports (``build/LEVEL/reports``) at the SS corner, with an ideal clock, 5% derates and 30 ps of
-setup uncertainty, on placement parasitics. No run has reached the clock tree or routing yet, so the
-hold, overflow and DRC columns stay empty. Cell counts are placed instances without taps and fill.
+setup uncertainty, on placement parasitics. Only tile-r1 has reached routing, so the hold, overflow
+and DRC columns of the placement runs stay empty. Cell counts are placed instances without taps and fill.
 
 .. list-table::
    :header-rows: 1
@@ -47,6 +47,15 @@ hold, overflow and DRC columns stay empty. Cell counts are placed instances with
      - not routed
      - not routed
      - 2,227.5 um2 synthesized, 17,903 placed cells, die 81.648 x 51.840 um
+   * - tile-r1
+     - as tile-p3
+     - GDS
+     - +126.1
+     - 0
+     - -12.0 ps (TNS -48.3 ps)
+     - not recorded
+     - 0 router violations, 0 antenna
+     - as tile-p3, with the clock tree, hold buffers and fill
    * - top-p1
      - best-first reduction
      - detailed placement
@@ -86,6 +95,6 @@ hold, overflow and DRC columns stay empty. Cell counts are placed instances with
 
 The records:
 
-* ``tile-placement.rst``: the tile from tile-p1 to tile-p3.
+* ``tile-placement.rst``: the tile from tile-p1 to tile-p3, and its first routed run tile-r1.
 * ``top-placement.rst``: the top from top-p1 to top-p4, and what is still open.
 * ``own-checks.rst``: each of the project's own checks failing once on a bad input.

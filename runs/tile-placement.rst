@@ -1,6 +1,6 @@
-=====================
-Tile placement, p1-p3
-=====================
+===============================
+Tile placement and first route
+===============================
 
 The tile was taken through synthesis, floorplan, taps, power grid, scan swap and stitch, global
 placement, repair_design and detailed placement three times on successive RTL. Each run used the
@@ -50,10 +50,42 @@ worst path is in the first stage::
      - 78.192 x 49.680 um
      - 81.648 x 51.840 um
 
+tile-r1
+=======
+
+The tile-p3 database was taken through the clock tree, global route, detailed route, fill, OpenRCX
+extraction and GDS (``make tile-gds``), with setup and hold repaired at SS and FF in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS
+     - Hold WNS (SS and FF)
+   * - Clock tree, before repair
+     - +45.9 ps
+     - -34.0 ps (TNS -8.9 ns)
+   * - Clock tree, after repair (10 ps hold margin)
+     - +46.0 ps
+     - +8.6 ps
+   * - Global route, before repair
+     - -18.5 ps
+     - +7.9 ps
+   * - Global route, after repair
+     - +27.7 ps
+     - +9.3 ps
+   * - Detailed route, fill, extraction
+     - +126.1 ps
+     - -12.0 ps (TNS -48.3 ps)
+
+The detailed router ended with ``Number of violations = 0`` after 38.5 minutes at 8 threads, and
+the antenna check found 0 net and 0 pin violations. The extracted hold came out 21 ps below the
+global-route estimate, so the global-route hold repair now takes a 30 ps margin
+(``route_hold_margin_ps``); that rerun had not finished when this record was written. The clock
+insertion delay in the routed tile's SS view is 199 ps.
+
 Not checked
 ===========
 
-Hold, the clock tree, routing and the FF corner were not run on tile-p3. A scratch run of the later
-stages on the tile-p2 RTL reached the clock tree (setup +17.0 ps and hold +9.5 ps after repair,
-insertion delay about 230 ps) and global route (+5.8 ps setup, +9.8 ps hold after repair); it is
-not a decided run, and its figures are not used elsewhere.
+No ``signoff`` run was made on tile-r1, so its DRC, LVS, IR drop and signoff's own timing are not
+known.

@@ -9,16 +9,17 @@ R factors and the tiles.
 
 ![Top placed, run top-p4: SRAMs at the west end, two mirrored rows of eight tiles, spine logic between them](runs/samosa_det_place.png)
 
-**Status: not signed off.** Both levels are placed on their designed floorplans. Neither level has a
-clock tree, routing or GDS yet, and the top misses setup at placement by 57.9 ps on the credit return across the die. Every
-open item stands in `signoff/pending`.
+**Status: not signed off.** Both levels are placed on their designed floorplans. The tile has been
+routed and streamed to GDS once (run tile-r1), and misses hold by 12 ps after extraction. The top has
+no clock tree yet and misses setup at placement by 57.9 ps on the credit return across the die.
+`signoff` has not made a whole run at either level. Every open item stands in `signoff/pending`.
 
 ## Targets and measured results
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
 | Core clock 1.111 ns at SS, setup | tile +80.7 ps; top -57.9 ps (credit return, 15 endpoints) at detailed placement, ideal clock, before setup repair | tile-p3, top-p4 |
-| Hold at FF, 8 ps uncertainty | not run yet | |
+| Hold at FF, 8 ps uncertainty | tile -12.0 ps (TNS -48.3 ps) after detailed route and extraction; top not run | tile-r1 |
 | Register-port clock 5 ns, asynchronous | no failing path at placement | top-p4 |
 | Port budgets: vector 722 ps, R 500 ps, LLR 444 ps, register port 2 ns | no failing port path at placement | top-p4 |
 | One vector per 8 cycles | 8.00 cycles per vector | bench, test=workload |
@@ -64,10 +65,11 @@ It runs the model's self-test, `signoff run --only lock,design,bench,coverage,mu
 levels, the four-state reset simulation, the tile flow through detailed placement with its
 constraint and floorplan checks, and `signoff run --early` on the placed tile and the synthesized top.
 
-`make tile` and `make top` build each level through placement. `make -k signoff` rebuilds both
-levels and runs `signoff` and the project's own checks (`make own-checks`). The flow stops at
-placement today, so that run ends in SIGNOFF FAIL on the layout, timing and deck checks that need a
-routed database.
+`make tile` and `make top` build each level through placement, and `make tile-gds` and `make top-gds`
+go on through the clock tree, global and detailed routing, fill, extraction and GDS. `make -k signoff`
+rebuilds both levels to GDS and runs `signoff` and the project's own checks (`make own-checks`). The
+top's clock tree is still the stock one, which the top cannot use (see `runs/top-placement.rst`), so
+that run does not pass yet.
 
 Stages rerun when the content of their inputs changes. Set `NUM_THREADS` (default 8) to pin the
 thread count.
@@ -76,8 +78,10 @@ thread count.
 
 - The top misses 1.111 ns at placement by 57.9 ps on the credit return from the east edge to the
   west edge (`runs/top-placement.rst`). The flow runs no setup repair before the clock tree yet.
-- No clock tree, routing, GDS, IR drop, DRC or LVS at either level, and no hand-off views beyond
-  the placed tile's abstract and Liberty models.
+- The top needs its own clock trunk along the spine. The stock tree builder clocked the issue
+  controller at 1,004 ps and the tile pins at 442 ps (setup -463 ps, hold -231 ps before repair).
+- No whole `signoff` run, IR drop, DRC or LVS at either level yet. The hand-off views built so far are
+  the tile's abstract LEF and its Liberty models at SS, TT and FF.
 - One control mutant survives at the top: the tile's leaf register enable held open, which changes
   no top output, because the leaf banks capture the leaf bus only on a write. The interface does not
   say that the leaf outputs hold between results, so the tile bench does not check it.
