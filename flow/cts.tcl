@@ -26,11 +26,7 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clu
 set_propagated_clock [all_clocks]
 repair_clock_nets
 
-# hang the held clock pins on the nearest leaf net of the tree
-foreach held $held_clock_pins {
-  lassign $held iterm net
-  $iterm connect $net
-}
+# hang the held clock pins on the nearest leaf nets of the tree
 if {[llength $held_clock_pins]} {
   source scripts/macro_clock_taps.tcl
 }

@@ -63,6 +63,7 @@ set hold_margin_ps 10
 
 # routing
 set route_adjustment 0.25
+set eco_hold_margin_ps 5
 set fill_cells {}
 foreach vt {L R} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {

@@ -27,11 +27,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set macro_orient {}
 foreach placement $placements {
   lassign $placement inst x y orient
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
-  dict set macro_orient [$inst getName] $orient
 }
 puts "macros: [llength $placements] placed"

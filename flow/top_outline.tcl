@@ -7,6 +7,8 @@ set db [ord::get_db]
 set step_x 0.432
 set step_y 0.54
 set micron [$block getDbUnitsPerMicron]
+
+# round down to a step
 proc down {value step} {
   return [expr {$step * floor($value / $step + 1e-6)}]
 }

@@ -1,11 +1,30 @@
 # Macro clock taps
 
-# Move each held macro clock pin from the clock root to the nearest leaf net of the tree, so that the
-# macro is clocked with the registers around it and not ahead of them.
+# Connect each macro clock pin that was held off the tree to the nearest leaf net, so that the macro is
+# clocked with the registers around it and not ahead of them on a tree of its own.
 set block [ord::get_db_block]
+
+# tell whether a clock buffer lies behind a clock gate
+proc gated {inst} {
+  while 1 {
+    set net [[$inst findITerm A] getNet]
+    set driver [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
+    if {![llength $driver]} {
+      return 0
+    }
+    set inst [lindex $driver 0]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    if {[$inst findITerm A] eq "NULL"} {
+      return 0
+    }
+  }
+}
+
 set leaves {}
 foreach inst [$block getInsts] {
-  if {[$inst getSourceType] ne "TIMING" || ![string match clkbuf* [$inst getName]]} continue
+  if {![string match clkbuf* [$inst getName]] || [gated $inst]} continue
   set net [[$inst findITerm Y] getNet]
   if {$net eq "NULL"} continue
   set sinks [lmap iterm [$net getITerms] {expr {[string match SDF* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}}]
@@ -18,7 +37,7 @@ if {![llength $leaves]} {
   error "macro clock taps: the tree has no leaf buffers"
 }
 foreach held $held_clock_pins {
-  lassign $held iterm net
+  lassign $held iterm
   set box [[$iterm getInst] getBBox]
   set best ""
   set distance 0
@@ -30,7 +49,6 @@ foreach held $held_clock_pins {
       set distance $d
     }
   }
-  $iterm disconnect
   $iterm connect $best
   puts "cts: [[$iterm getInst] getName] clocked from [$best getName]"
 }

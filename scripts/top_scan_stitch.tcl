@@ -1,10 +1,9 @@
 # Top scan chain stitching
 
 # Join the top's own scan flops and the tiles' chains into the top's chains. Each chain holds one clock
-# domain, takes a slab of the die from west to east and runs along it south to north or back, and never
-# ends on the first stage of a synchronizer.
+# domain and one slab of the die, the slabs counted west to east, runs across its slab south to north or
+# back, and never ends on the first stage of a synchronizer.
 set block [ord::get_db_block]
-set micron [$block getDbUnitsPerMicron]
 
 # read the tiles' chain lengths from their hand-off file
 set tile_lengths {}
