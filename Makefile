@@ -52,12 +52,11 @@ $$(eval $$(call stage,$(1),5_scan,4_pdn.odb,scan,flow/scan.tcl scripts/scan_swap
 $$(eval $$(call stage,$(1),6_place,5_scan.odb,scan$$(comma)placement,flow/place.tcl $(6) $$($(1)_SDC)))
 $$(eval $$(call stage,$(1),7_place,6_place.odb,placement,flow/repair.tcl $$($(1)_SDC)))
 
-# clock tree, global route, detailed route, hold repair on the extracted wires and GDS, timed at both corners
+# clock tree, global route, detailed route and GDS, timed at both corners
 $$(eval $$(call stage,$(1),8_cts,7_place.odb,clock tree,flow/cts.tcl scripts/macro_clock_taps.tcl $$($(1)_SDC) constraints/$(1)_shift.sdc,CORNERS="ss ff"))
 $$(eval $$(call stage,$(1),9_groute,8_cts.odb,clock tree$$(comma)routing,flow/groute.tcl $$($(1)_SDC) constraints/$(1)_shift.sdc,CORNERS="ss ff"))
 $$(eval $$(call stage,$(1),10_droute,9_groute.odb,routing,flow/droute.tcl $$($(1)_SDC),CORNERS="ss ff"))
-$$(eval $$(call stage,$(1),11_eco,10_droute.odb,routing,flow/eco.tcl $$($(1)_SDC),CORNERS="ss ff"))
-$$(eval $$(call stage,$(1),final,11_eco.odb,routing,flow/finish.tcl $$($(1)_SDC),CORNERS="ss ff"))
+$$(eval $$(call stage,$(1),final,10_droute.odb,routing,flow/finish.tcl $$($(1)_SDC),CORNERS="ss ff"))
 build/$(1)/final.gds: build/$(1)/final.odb scripts/gds.py
 	LEF_FILES="$$(LEF_FILES) $(8)" GDS_FILES="$$(GDS_FILES) $(9)" ALLOW_EMPTY='$(10)' \
 	  $$(PYTHON_EXE) scripts/gds.py build/$(1)/final.def $$@ $(1) 2>&1 | tee build/$(1)/logs/gds.log | $$(PROGRESS)

@@ -14,8 +14,8 @@ set_timing_derate -late -net_delay 1.05
 
 # The SRAM has a typical view only. It takes 10% each way, and at the slow corner its late delay takes
 # a further factor of 1.4, the kit's own TT-to-SS ratio for its cells.
-set slow_corner [expr {([info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) eq "slow") \
-  || ([info exists ::corner] && $::corner eq "ss")}]
+set slow_corner [expr {([info exists ::SIGNOFF_ROLE] && $::SIGNOFF_ROLE eq "slow") \
+  || ([info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) eq "slow") || ([info exists ::corner] && $::corner eq "ss")}]
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay [expr {$slow_corner ? 1.54 : 1.10}] [get_lib_cells */fakeram_256x64]
 

@@ -16,7 +16,7 @@ report_stage 9_groute_before_repair global_routing
 
 # repair on the routed estimate, then hold in both modes
 # A wider hold margin here does not pay: at 25 or 30 ps it put 2,100 to 3,100 more buffers in the tile and
-# global routing overflowed. What extraction finds after the detailed route is mended by the ECO stage.
+# global routing overflowed.
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ps

@@ -61,6 +61,7 @@ set place_scripts {scripts/port_registers.tcl}
 set port_register_inset_um 1.0
 set place_density 0.35
 set port_buffer BUFx2_ASAP7_75t_L
+set scan_held_ports {scan_en scan_mode}
 
 # clock tree
 set cts_root_buffer BUFx12_ASAP7_75t_L
@@ -73,7 +74,6 @@ set hold_margin_ps 10
 
 # routing
 set route_adjustment 0.25
-set eco_hold_margin_ps 5
 set fill_cells {}
 foreach vt {L R} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {

@@ -51,6 +51,7 @@ set place_scripts {}
 set port_register_inset_um 1.0
 set place_density 0.66
 set port_buffer BUFx2_ASAP7_75t_L
+set scan_held_ports {scan_en}
 
 # clock tree
 set cts_root_buffer BUFx12_ASAP7_75t_L
@@ -63,7 +64,6 @@ set hold_margin_ps 10
 
 # routing
 set route_adjustment 0.25
-set eco_hold_margin_ps 5
 set fill_cells {}
 foreach vt {L R} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {

@@ -24,6 +24,8 @@ foreach inst [$block getInsts] {
     set kind gate
   } elseif {[string match TAPCELL* $name]} {
     set kind tap
+  } elseif {[string match FILLER* $name] || [string match DECAP* $name]} {
+    continue
   } elseif {[$inst getSourceType] eq "TIMING"} {
     set kind repair
   } else {
