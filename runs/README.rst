@@ -4,7 +4,7 @@ Runs
 
 Every run that decided something is listed here, failed ones too. The figures come from the flow's
 own reports (``build/LEVEL/reports``) at the SS corner, with an ideal clock, 5% derates and 30 ps of
-setup uncertainty, on placement parasitics. Only tile-r1 has reached routing, so the hold, overflow
+setup uncertainty, on placement parasitics. Only tile-r1 and tile-r2 have reached routing, so the hold, overflow
 and DRC columns of the placement runs stay empty. Cell counts are placed instances without taps and fill.
 
 .. list-table::
@@ -56,6 +56,15 @@ and DRC columns of the placement runs stay empty. Cell counts are placed instanc
      - not recorded
      - 0 router violations, 0 antenna
      - as tile-p3, with the clock tree, hold buffers and fill
+   * - tile-r2
+     - as tile-p3, scan enable buffered
+     - GDS
+     - +128.5
+     - 0
+     - -5.2 ps (TNS -38.3 ps, 8 endpoints)
+     - not recorded
+     - 0 router violations
+     - as tile-r1
    * - top-p1
      - best-first reduction
      - detailed placement
@@ -92,9 +101,18 @@ and DRC columns of the placement runs stay empty. Cell counts are placed instanc
      - not routed
      - not routed
      - 50,152 synthesized, 55,967 placed cells, die 749.088 x 197.640 um
+   * - top-p5
+     - as top-p4, on the views of tile-r2, scan enable buffered
+     - detailed placement
+     - -6.9
+     - -0.020
+     - not timed
+     - not routed
+     - not routed
+     - 50,396 synthesized cells, 10,431 flops
 
 The records:
 
-* ``tile-placement.rst``: the tile from tile-p1 to tile-p3, and its first routed run tile-r1.
-* ``top-placement.rst``: the top from top-p1 to top-p4, and what is still open.
+* ``tile-placement.rst``: the tile from tile-p1 to tile-p3, and its routed runs tile-r1 and tile-r2.
+* ``top-placement.rst``: the top from top-p1 to top-p5, and what is still open.
 * ``own-checks.rst``: each of the project's own checks failing once on a bad input.

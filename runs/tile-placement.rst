@@ -81,11 +81,38 @@ extraction and GDS (``make tile-gds``), with setup and hold repaired at SS and F
 The detailed router ended with ``Number of violations = 0`` after 38.5 minutes at 8 threads, and
 the antenna check found 0 net and 0 pin violations. The extracted hold came out 21 ps below the
 global-route estimate, so the global-route hold repair now takes a 30 ps margin
-(``route_hold_margin_ps``); that rerun had not finished when this record was written. The clock
+(``route_hold_margin_ps``); see tile-r2. The clock
 insertion delay in the routed tile's SS view is 199 ps.
+
+tile-r2
+=======
+
+A post-route hold stage on the extracted wires was tried after tile-r1 and left 319,527 router
+violations, so it was dropped. Instead the placement repair now lifts the case analysis on
+``scan_en`` before ``buffer_ports`` and ``repair_design``, which skip a constant net, so the scan
+enable is buffered like any other input. The tile was then routed again (``make tile-gds``, detailed
+route 28 minutes at 8 threads, 0 violations).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tile-r1
+     - tile-r2
+   * - Setup WNS after extraction
+     - +126.1 ps
+     - +128.5 ps
+   * - Hold WNS after extraction (SS and FF)
+     - -12.0 ps (TNS -48.3 ps)
+     - -5.2 ps (TNS -38.3 ps)
+
+The eight endpoints left are input ports (``bc_context``, ``bc_layer``, ``scan_in[0]``) to their input
+registers against the SDC's zero minimum input delay. The clock insertion delay of the routed tile's
+SS view is 191 ps. The abstract and the SS, TT and FF Liberty views were written from this run, one
+corner per session.
 
 Not checked
 ===========
 
-No ``signoff`` run was made on tile-r1, so its DRC, LVS, IR drop and signoff's own timing are not
-known.
+No ``signoff`` run was made on tile-r1 or tile-r2, so their DRC, LVS, IR drop and signoff's own
+timing are not known.

@@ -1,5 +1,5 @@
 ====================
-Top placement, p1-p4
+Top placement, p1-p5
 ====================
 
 The top was placed with the tiles as macros (the abstract and Liberty views of tile-p3), the eight
@@ -111,6 +111,21 @@ A register on that path would lengthen the credit loop, which is exactly 56 cycl
 so it would need a 57th word in the output buffer to keep one vector per 8 cycles. The flow does not
 run repair_timing before the clock tree yet, so this figure is before any setup repair. The placed
 picture is ``samosa_det_place.png``.
+
+top-p5
+======
+
+The top was placed again on the views of the routed tile (``make top TILE_VIEW_SOURCE=final``) with
+the flow of ``c401897``, which buffers ``scan_en`` and ``scan_mode`` at the ports. The credit return
+no longer fails::
+
+   timing 7_repair_design: setup WNS -5.8 ps, TNS -16.1 ps
+   timing 7_detail_place: setup WNS -6.9 ps, TNS -20.3 ps
+
+What is left is the synchronized core reset fanning out to the reduction's select registers
+(``u_core_reset.stage[3]_reg`` to ``u_reduction.search_select[3][1]_reg``, -6.9 ps). An earlier
+placement of the same RTL on the same tile views, before the scan enable was buffered, reached
++0.7 ps. Both are with an ideal clock; the top's clock trunk is not written yet.
 
 Not checked
 ===========

@@ -10,16 +10,16 @@ R factors and the tiles.
 ![Top placed, run top-p4: SRAMs at the west end, two mirrored rows of eight tiles, spine logic between them](runs/samosa_det_place.png)
 
 **Status: not signed off.** Both levels are placed on their designed floorplans. The tile has been
-routed and streamed to GDS once (run tile-r1), and misses hold by 12 ps after extraction. The top has
-no clock tree yet and misses setup at placement by 57.9 ps on the credit return across the die.
+routed and streamed to GDS (run tile-r2), and misses hold by 5.2 ps after extraction on input ports.
+The top has no clock tree yet and misses setup at placement by 6.9 ps (run top-p5).
 `signoff` has not made a whole run at either level. Every open item stands in `signoff/pending`.
 
 ## Targets and measured results
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Core clock 1.111 ns at SS, setup | tile +80.7 ps; top -57.9 ps (credit return, 15 endpoints) at detailed placement, ideal clock, before setup repair | tile-p3, top-p4 |
-| Hold at FF, 8 ps uncertainty | tile -12.0 ps (TNS -48.3 ps) after detailed route and extraction; top not run | tile-r1 |
+| Core clock 1.111 ns at SS, setup | tile +80.7 ps at placement, +128.5 ps routed and extracted; top -6.9 ps (TNS -20.3 ps) at detailed placement, ideal clock | tile-p3, tile-r2, top-p5 |
+| Hold at FF, 8 ps uncertainty | tile -5.2 ps (TNS -38.3 ps, input ports) after detailed route and extraction; top not run | tile-r2 |
 | Register-port clock 5 ns, asynchronous | no failing path at placement | top-p4 |
 | Port budgets: vector 722 ps, R 500 ps, LLR 444 ps, register port 2 ns | no failing port path at placement | top-p4 |
 | One vector per 8 cycles | 8.00 cycles per vector | bench, test=workload |
@@ -32,8 +32,8 @@ no clock tree yet and misses setup at placement by 57.9 ps on the credit return 
 | About 338,000 cells placed | 342,415 (16 x 17,903 + 55,967) | tile-p3, top-p4 |
 | Bit-exact against the reference model | all 12 top and 5 tile runs pass | bench |
 
-The runs are described in `runs/README.rst`. The figures come from the flow of commit `b34e2e0` and the RTL of
-`a1428fb`; the bench figures from the RTL of `a1428fb`.
+The runs are described in `runs/README.rst`. The placement figures of tile-p3 and top-p4 come from the flow of commit `b34e2e0`, those of tile-r2 and
+top-p5 from the flow of `c401897`, all on the RTL of `a1428fb`, as do the bench figures.
 
 ## Layout of the repository
 
@@ -76,12 +76,12 @@ thread count.
 
 ## Known open items
 
-- The top misses 1.111 ns at placement by 57.9 ps on the credit return from the east edge to the
-  west edge (`runs/top-placement.rst`). The flow runs no setup repair before the clock tree yet.
+- The top misses 1.111 ns at placement by 6.9 ps on the core reset's fanout into the reduction
+  (`runs/top-placement.rst`), with an ideal clock. The flow runs no setup repair before the tree yet.
 - The top needs its own clock trunk along the spine. The stock tree builder clocked the issue
   controller at 1,004 ps and the tile pins at 442 ps (setup -463 ps, hold -231 ps before repair).
 - No whole `signoff` run, IR drop, DRC or LVS at either level yet. The hand-off views built so far are
-  the tile's abstract LEF and its Liberty models at SS, TT and FF.
+  the tile's GDS, abstract LEF and Liberty models at SS, TT and FF (from tile-r2).
 - One control mutant survives at the top: the tile's leaf register enable held open, which changes
   no top output, because the leaf banks capture the leaf bus only on a write. The interface does not
   say that the leaf outputs hold between results, so the tile bench does not check it.
