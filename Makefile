@@ -53,7 +53,7 @@ $$(eval $$(call stage,$(1),6_place,5_scan.odb,scan$$(comma)placement,flow/place.
 $$(eval $$(call stage,$(1),7_place,6_place.odb,placement,flow/repair.tcl $$($(1)_SDC)))
 
 # clock tree, global route, detailed route and GDS, timed at both corners
-$$(eval $$(call stage,$(1),8_cts,7_place.odb,clock tree,flow/cts.tcl scripts/macro_clock_taps.tcl $$($(1)_SDC) constraints/$(1)_shift.sdc,CORNERS="ss ff"))
+$$(eval $$(call stage,$(1),8_cts,7_place.odb,clock tree,flow/cts.tcl scripts/macro_clock_taps.tcl scripts/clock_trunk.tcl scripts/clock_balance.tcl $$($(1)_SDC) constraints/$(1)_shift.sdc,CORNERS="ss ff"))
 $$(eval $$(call stage,$(1),9_groute,8_cts.odb,clock tree$$(comma)routing,flow/groute.tcl $$($(1)_SDC) constraints/$(1)_shift.sdc,CORNERS="ss ff"))
 $$(eval $$(call stage,$(1),10_droute,9_groute.odb,routing,flow/droute.tcl $$($(1)_SDC),CORNERS="ss ff"))
 $$(eval $$(call stage,$(1),final,10_droute.odb,routing,flow/finish.tcl $$($(1)_SDC),CORNERS="ss ff"))

@@ -61,8 +61,14 @@ set_output_delay {*}$reg_outside -min 0 [get_ports {reg_ack reg_rdata*}]
 # get a zero external delay that leaves the whole period to their wires. The shift mode times them.
 set_input_delay {*}$core_outside -max 778 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_mode}]
-set_input_delay {*}$core_outside 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside 0 [get_ports scan_out*]
+set core_scan_in [lmap port [get_ports scan_in*] {expr {[get_full_name $port] eq {scan_in[0]} ? [continue] : $port}}]
+set core_scan_out [lmap port [get_ports scan_out*] {expr {[get_full_name $port] eq {scan_out[0]} ? [continue] : $port}}]
+set_input_delay {*}$core_outside 0 $core_scan_in
+set_output_delay {*}$core_outside 0 $core_scan_out
+
+# Chain 0 holds the clk_reg flops, so its ports count from that clock.
+set_input_delay {*}$reg_outside 0 [get_ports {scan_in[0]}]
+set_output_delay {*}$reg_outside 0 [get_ports {scan_out[0]}]
 
 # asynchronous resets
 # Each reset pin goes only into reset synchronizers, so it is bounded to one core period and has no hold

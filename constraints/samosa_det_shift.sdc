@@ -31,16 +31,20 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set reg_outside [at_mean_arrival clk_reg]
-set core_inputs [get_ports {vec_valid vec_data* vec_group* vec_slot rmat_valid rmat_data* rmat_slot rmat_last llr_ready scan_en scan_mode scan_in*}]
-set core_outputs [get_ports {vec_ready rmat_ready llr_valid llr_data* llr_last scan_out*}]
+set core_inputs [get_ports {vec_valid vec_data* vec_group* vec_slot rmat_valid rmat_data* rmat_slot rmat_last llr_ready scan_en scan_mode}]
+set core_outputs [get_ports {vec_ready rmat_ready llr_valid llr_data* llr_last}]
+lappend core_inputs {*}[lmap port [get_ports scan_in*] {expr {[get_full_name $port] eq {scan_in[0]} ? [continue] : $port}}]
+lappend core_outputs {*}[lmap port [get_ports scan_out*] {expr {[get_full_name $port] eq {scan_out[0]} ? [continue] : $port}}]
 set_input_delay {*}$core_outside -max 7000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 7000 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
-set_input_delay {*}$reg_outside -max 7000 [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
-set_input_delay {*}$reg_outside -min 0 [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
-set_output_delay {*}$reg_outside -max 7000 [get_ports {reg_ack reg_rdata*}]
-set_output_delay {*}$reg_outside -min 0 [get_ports {reg_ack reg_rdata*}]
+
+# chain 0 holds the clk_reg flops
+set_input_delay {*}$reg_outside -max 7000 [get_ports {reg_req reg_we reg_addr* reg_wdata* scan_in[0]}]
+set_input_delay {*}$reg_outside -min 0 [get_ports {reg_req reg_we reg_addr* reg_wdata* scan_in[0]}]
+set_output_delay {*}$reg_outside -max 7000 [get_ports {reg_ack reg_rdata* scan_out[0]}]
+set_output_delay {*}$reg_outside -min 0 [get_ports {reg_ack reg_rdata* scan_out[0]}]
 
 # asynchronous resets
 # The reset pins are held inactive while shifting and reach the logic through the bypass, so they are

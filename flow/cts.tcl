@@ -10,25 +10,44 @@ set_dont_use $dont_use_cells
 # Estimate clock wires on M5, because the platform's clock figure of 51 ohm/um is nearly three times M5's.
 set_wire_rc -clock -layer M5
 
-# take the SRAM clock pins off the macro tree, to hang them on the register tree afterwards
+# take the SRAM clock pins off the macro tree, to hang them on the register tree afterwards, and the
+# tiles' clock pins, which the trunk drives
 set held_clock_pins {}
+set trunk_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] in $cts_detached_macros} {
+  set master [[$inst getMaster] getName]
+  if {$master in $cts_detached_macros || $master in $cts_trunk_macros} {
     set iterm [$inst findITerm clk]
-    lappend held_clock_pins [list $iterm [$iterm getNet]]
+    if {$master in $cts_trunk_macros} {
+      lappend trunk_clock_pins [list $iterm [$iterm getNet]]
+    } else {
+      lappend held_clock_pins [list $iterm [$iterm getNet]]
+    }
     $iterm disconnect
   }
 }
 
+# build the trunk that drives the tiles and the taps of the register tree
+set tree_nets {}
+if {[llength $trunk_clock_pins]} {
+  source scripts/clock_trunk.tcl
+}
+
 # build the tree
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
-  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter_um
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter_um \
+  {*}[expr {[llength $tree_nets] ? [list -clk_nets [join $tree_nets]] : {}}]
 set_propagated_clock [all_clocks]
 repair_clock_nets
 
 # hang the held clock pins on the nearest leaf nets of the tree
 if {[llength $held_clock_pins]} {
   source scripts/macro_clock_taps.tcl
+}
+
+# delay the early taps until tiles, gated and free registers agree
+if {[llength $trunk_clock_pins]} {
+  source scripts/clock_balance.tcl
 }
 
 # Read the SDC again now that the tree exists, so that port delays count from the registers' mean arrival.

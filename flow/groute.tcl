@@ -19,9 +19,18 @@ report_stage 9_groute_before_repair global_routing
 # global routing overflowed.
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin_ps
-read_sdc $sdc_shift
-repair_timing -hold -hold_margin $hold_margin_ps
+foreach sdc [list $sdc_func $sdc_shift] {
+  read_sdc $sdc
+  repair_timing -hold -hold_margin $hold_margin_ps
+
+  # repair the input ports once more against an earlier arrival
+  # Extraction took up to 21 ps of hold off the port paths' global-route estimate, and only a handful of
+  # endpoints are involved, so the ports get their own wider margin here.
+  if {$port_hold_margin_ps > 0} {
+    set_input_delay {*}[at_mean_arrival clk] -min [expr {-$port_hold_margin_ps}] [all_inputs -no_clocks]
+    repair_timing -hold -hold_margin $hold_margin_ps
+  }
+}
 read_sdc $sdc_func
 
 # legalize what repair moved and route it again

@@ -69,11 +69,18 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_cluster_size 20
 set cts_cluster_diameter_um 30
 set cts_detached_macros {fakeram_256x64}
+set cts_trunk_macros {ssfe_tile}
+set trunk_buffer_cell BUFx12_ASAP7_75t_L
+set trunk_delay_cell BUFx4_ASAP7_75t_L
+set trunk_segment_um 90
+set trunk_tolerance_ps 8
+set trunk_other_clocks {clk_reg}
 set setup_margin_ps 10
 set hold_margin_ps 10
 
 # routing
 set route_adjustment 0.25
+set port_hold_margin_ps 0
 set fill_cells {}
 foreach vt {L R} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {

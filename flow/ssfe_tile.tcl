@@ -59,11 +59,13 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_cluster_size 20
 set cts_cluster_diameter_um 30
 set cts_detached_macros {}
+set cts_trunk_macros {}
 set setup_margin_ps 10
 set hold_margin_ps 10
 
 # routing
 set route_adjustment 0.25
+set port_hold_margin_ps 15
 set fill_cells {}
 foreach vt {L R} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {

@@ -1,0 +1,115 @@
+# Clock trunk balance
+
+# read the tile's own insertion delay at a corner from its timing view, midway between early and late
+proc block_latency {view_corner} {
+  global block_views
+  set stream [open [string map [list CORNER $view_corner] [lindex $block_views 0]]]
+  set text [read $stream]
+  close $stream
+  set times {}
+  foreach side {min max} {
+    set pattern ${side}_clock_tree_path
+    append pattern {;\s*cell_rise\(scalar\)\s*.\s*values\("([-\d.]+)"\)}
+    if {![regexp $pattern $text -> time]} {
+      error "clock balance: no ${side}_clock_tree_path in the $view_corner view"
+    }
+    lappend times $time
+  }
+  return [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
+}
+
+# find the tap that a register's clock comes through
+proc tap_of {iterm} {
+  while 1 {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[regexp {^clock_(gates|registers)_\d+$} [$driver getName] -> side]} {
+      return $side
+    }
+    set iterm [$driver findITerm A]
+    if {$iterm eq "NULL"} {
+      set iterm [$driver findITerm CLK]
+    }
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+}
+
+# sort the core clock's registers by the tap that feeds them
+set block [ord::get_db_block]
+set tapped {gates {} registers {}}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![string match SDF* [$master getName]]} continue
+  set side [tap_of [$inst findITerm CLK]]
+  if {$side ne ""} {
+    dict lappend tapped $side [get_pins [$inst getName]/CLK]
+  }
+}
+set tile_pins [lmap held $trunk_clock_pins {get_pins [[[lindex $held 0] getInst] getName]/clk}]
+puts "cts: [llength [dict get $tapped gates]] gated and [llength [dict get $tapped registers]] free registers"
+
+# measure the mean arrival of a set of pins at the slow corner
+proc mean_arrival {pins} {
+  global corner
+  set total 0.0
+  foreach pin $pins {
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    set total [expr {$total + [sta::time_sta_ui [dict get $found clk $corner]]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# put a delay buffer in front of one kind of tap in every column
+proc delay_taps {kind} {
+  global trunk_delay_cell delays
+  set block [ord::get_db_block]
+  foreach name [lmap inst [$block getInsts] {expr {[string match clock_${kind}_* [$inst getName]] ? [$inst getName] : [continue]}}] {
+    set input [[$block findInst $name] findITerm A]
+    if {[dict exists $delays $name]} {
+      set input [[$block findInst [dict get $delays $name]] findITerm A]
+    }
+    set box [[$input getInst] getBBox]
+    set delay clock_delay_[incr ::delay_count]
+    set net [trunk_buffer $delay $trunk_delay_cell [$box xMin] [$box yMin] [$input getNet]]
+    $input connect $net
+    dict set delays $name $delay
+  }
+}
+
+# give the free registers the gated registers' arrival, then the tiles' registers the top's
+set delays {}
+set delay_count 0
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+foreach step {free tiles} {
+  for {set round 0} {$round < 40} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set gated [mean_arrival [dict get $tapped gates]]
+    set free [mean_arrival [dict get $tapped registers]]
+    set top [mean_clock_arrival clk $corner]
+    set tiles [expr {[mean_arrival $tile_pins] + [block_latency $corner]}]
+    puts [format "cts: %s round %d, gated %.1f ps, free %.1f ps, top %.1f ps, tiles %.1f ps" $step $round $gated $free $top $tiles]
+    set offset [expr {$step eq "free" ? $free - $gated : $tiles - $top}]
+    if {$round && ($offset > 0) != ($last > 0) || abs($offset) <= $trunk_tolerance_ps} break
+    set last $offset
+    if {$step eq "free"} {
+      delay_taps [expr {$offset > 0 ? "gates" : "registers"}]
+    } elseif {$offset < 0} {
+      delay_taps tiles
+    } else {
+      delay_taps gates
+      delay_taps registers
+    }
+  }
+}
+puts "cts: trunk balanced with $delay_count delay buffers"
