@@ -18,25 +18,35 @@ module leaf_bank #(
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic                    write;
-    logic                    bank_clk;
     logic [NUM_TILES-1:0]    valid;
     logic [18*NUM_TILES-1:0] metric;
     logic [48*NUM_TILES-1:0] bits;
 
     assign write = lb_write && (lb_bank == 1'(b));
 
-    // gate the bank, open in reset
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (write || core_reset),
-      .test_enable (test_enable),
-      .gated_clk   (bank_clk)
-    );
+    // gate each tile's slice of the bank, open in reset
+    // One gate per tile keeps every gated net local to its tile's pins, because a single gate for the
+    // whole bank spreads its registers over the spine and clocks them 190 ps after the others.
+    for (genvar t = 0; t < NUM_TILES; t++) begin : g_tile
+      logic        tile_clk;
+      logic [17:0] tile_metric;
+      logic [47:0] tile_bits;
 
-    // capture leaf results
-    always_ff @(posedge bank_clk) begin
-      metric <= leaf_metric;
-      bits   <= leaf_bits;
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (write || core_reset),
+        .test_enable (test_enable),
+        .gated_clk   (tile_clk)
+      );
+
+      // capture leaf results
+      always_ff @(posedge tile_clk) begin
+        tile_metric <= leaf_metric[18*t +: 18];
+        tile_bits   <= leaf_bits[48*t +: 48];
+      end
+
+      assign metric[18*t +: 18] = tile_metric;
+      assign bits[48*t +: 48]   = tile_bits;
     end
 
     // keep valid bits on the free clock
