@@ -87,8 +87,8 @@ tile: tile-place
 build/ssfe_tile/ssfe_tile.pins: build/ssfe_tile/2_floorplan.odb
 build/ssfe_tile/ssfe_tile.chains: build/ssfe_tile/6_place.odb
 
-# tile views for the top, one corner a session, from the placed tile until the routed one is asked for
-TILE_VIEW_SOURCE ?= 7_place
+# tile views for the top, one corner a session, from the routed tile unless another stage is named
+TILE_VIEW_SOURCE ?= final
 TILE_VIEWS := build/ssfe_tile/views/ssfe_tile.lef build/ssfe_tile/views/ssfe_tile_ss.lib build/ssfe_tile/views/ssfe_tile_tt.lib \
   build/ssfe_tile/views/ssfe_tile_ff.lib
 build/ssfe_tile/views_%.sum: build/ssfe_tile/$(TILE_VIEW_SOURCE).odb flow/views.tcl $(ssfe_tile_SDC) $(SESSION) FORCE
@@ -125,7 +125,8 @@ check-top: build/samosa_det/7_place.odb
 # sign-off's constraint and tap checks before routing
 early-tile: build/ssfe_tile/7_place.odb
 	$(SIGNOFF) run signoff/ssfe_tile.toml --early $< --out build/ssfe_tile/early -j $(NUM_THREADS)
-early-top: build/samosa_det/1_synth.v $(TILE_VIEWS)
+early-top: build/samosa_det/1_synth.v
+	$(MAKE) tile-views TILE_VIEW_SOURCE=7_place
 	$(SIGNOFF) run signoff/samosa_det.toml --early $< --out build/samosa_det/early -j $(NUM_THREADS)
 
 # functional sign-off groups that CI runs at both levels
@@ -147,25 +148,65 @@ ci-targets:
 	@echo $(CI_TARGETS)
 .PHONY: ci ci-targets ci-function ci-model check-four-state
 
-# project's own checks on the built levels
-check-scan-tile: build/ssfe_tile/7_place.odb
+# supply feed points of the top for sign-off's IR drop, written from its power grid
+feed-points: build/samosa_det/4_pdn.odb scripts/feed_points.tcl
+	DESIGN=samosa_det OUT=build/samosa_det ODB=$< FEED_POINTS=signoff/samosa_det.feed.toml \
+	  $(OPENROAD) scripts/feed_points.tcl | $(PROGRESS)
+.PHONY: feed-points
+
+# top views for chip integration, one corner a session
+TOP_VIEWS := build/samosa_det/views/samosa_det.lef build/samosa_det/views/samosa_det_ss.lib \
+  build/samosa_det/views/samosa_det_tt.lib build/samosa_det/views/samosa_det_ff.lib
+build/samosa_det/views_%.sum: build/samosa_det/final.odb flow/views.tcl $(samosa_det_SDC) $(SESSION) $(TILE_VIEWS) FORCE
+	@$(SUM) $@ flow/samosa_det.tcl design $(filter-out FORCE,$^)
+build/samosa_det/views/samosa_det_%.lib: build/samosa_det/views_%.sum
+	@mkdir -p $(@D)
+	DESIGN=samosa_det OUT=build/samosa_det SOURCE=final CORNERS=$* $(OPENROAD) flow/views.tcl 2>&1 \
+	  | tee build/samosa_det/logs/views_$*.log | $(PROGRESS)
+build/samosa_det/views/samosa_det.lef: build/samosa_det/views/samosa_det_ss.lib
+.PRECIOUS: build/samosa_det/views_%.sum
+top-views: $(TOP_VIEWS)
+
+# hand-off views of both levels in one folder each
+HANDOFF := build/handoff
+handoff: tile-views top-views build/ssfe_tile/final.gds build/samosa_det/final.gds
+	for level in ssfe_tile samosa_det; do \
+	  mkdir -p $(HANDOFF)/$$level && \
+	  cp build/$$level/final.gds $(HANDOFF)/$$level/$$level.gds && \
+	  cp build/$$level/final.v $(HANDOFF)/$$level/$$level.v && \
+	  cp build/$$level/final.spef $(HANDOFF)/$$level/$$level.spef && \
+	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/ && \
+	  cp constraints/$$level.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/ && \
+	  cp build/$$level/$$level.pins build/$$level/$$level.chains $(HANDOFF)/$$level/ || exit 1; \
+	done
+	ls -l $(HANDOFF)/*
+.PHONY: top-views handoff
+
+# project's own checks on the routed levels
+TILE_DB := build/ssfe_tile/final.odb
+TOP_DB := build/samosa_det/final.odb
+check-scan-tile: $(TILE_DB)
 	python3 scripts/check_scan_shift.py --design ssfe_tile --odb $< --chains build/ssfe_tile/ssfe_tile.chains
-check-scan-top: build/samosa_det/7_place.odb build/ssfe_tile/7_place.odb
+check-scan-top: $(TOP_DB) $(TILE_DB)
 	python3 scripts/check_scan_shift.py --design samosa_det --odb $< --chains build/samosa_det/samosa_det.chains \
-	  --tile-odb build/ssfe_tile/7_place.odb --threads 3
-check-vt: build/ssfe_tile/7_place.odb build/samosa_det/7_place.odb
-	python3 scripts/check_vt_share.py ssfe_tile=build/ssfe_tile/7_place.odb samosa_det=build/samosa_det/7_place.odb
-check-clock-tree: build/ssfe_tile/7_place.odb build/samosa_det/7_place.odb
-	python3 scripts/check_clock_tree.py --tile-odb build/ssfe_tile/7_place.odb --top-odb build/samosa_det/7_place.odb
-check-channels: build/samosa_det/7_place.odb
+	  --tile-odb $(TILE_DB) --threads 3
+check-vt: $(TILE_DB) $(TOP_DB)
+	python3 scripts/check_vt_share.py ssfe_tile=$(TILE_DB) samosa_det=$(TOP_DB)
+check-clock-tree: $(TILE_DB) $(TOP_DB)
+	python3 scripts/check_clock_tree.py --tile-odb $(TILE_DB) --top-odb $(TOP_DB) \
+	  --tile-spef build/ssfe_tile/final.spef --top-spef build/samosa_det/final.spef
+check-channels: $(TOP_DB)
 	ODB=$< $(OPENROAD) -threads 1 scripts/check_channels.tcl
-OWN_CHECKS := check-four-state check-scan-tile check-scan-top check-vt check-clock-tree check-channels ci-tile check-top
+check-flat-timing: $(TILE_DB) $(TOP_DB)
+	python3 scripts/check_flat_timing.py
+OWN_CHECKS := check-four-state check-scan-tile check-scan-top check-vt check-clock-tree check-channels check-flat-timing \
+  ci-tile check-top
 own-checks: $(OWN_CHECKS)
 .PHONY: own-checks $(OWN_CHECKS)
 
-# whole sign-off of both levels from a clean checkout, then the own checks; run with make -k
+# whole sign-off of both levels from a clean checkout, then the own checks and the hand-off views
 signoff: tile-gds tile-views top-gds
 	-$(SIGNOFF) run signoff/ssfe_tile.toml -j $(NUM_THREADS)
-	-$(SIGNOFF) run signoff/samosa_det.toml -j $(NUM_THREADS) 
-	$(MAKE) -k own-checks
+	-$(SIGNOFF) run signoff/samosa_det.toml -j $(NUM_THREADS)
+	$(MAKE) -k own-checks handoff
 .PHONY: signoff

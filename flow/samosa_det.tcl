@@ -88,3 +88,7 @@ foreach vt {L R} {
   }
 }
 set physical_cells [concat TAPCELL_ASAP7_75t_L $fill_cells]
+
+# feed points
+set bump_pitch_um 43.2
+set bump_rows 3

@@ -1,5 +1,9 @@
-include = "signoff/samosa_det.limits.toml"
+include = ["signoff/samosa_det.limits.toml", "signoff/samosa_det.feed.toml"]
 design = "designs/samosa_det.json"
+
+# The top has 16 hardened tiles and about 56,000 cells of its own, so every tool gets three times its
+# time-out.
+patience = 3
 
 [files]
 synth = "build/samosa_det/1_synth.v"
