@@ -102,13 +102,16 @@ build/ssfe_tile/views/ssfe_tile.lef: build/ssfe_tile/views/ssfe_tile_ss.lib
 tile-views: $(TILE_VIEWS)
 
 # detector top
-$(eval $(call level,samosa_det,top,$(TOP_FILES),flow/top_outline.tcl flow/top_macros.tcl flow/top_pins.tcl,flow/top_pdn.tcl,scripts/top_scan_stitch.tcl scripts/port_registers.tcl build/ssfe_tile/ssfe_tile.chains,$(TILE_VIEWS),$(PLATFORM)/lef/fakeram_256x64.lef build/ssfe_tile/views/ssfe_tile.lef,build/ssfe_tile/final.gds,^fakeram_256x64$$$$))
+$(eval $(call level,samosa_det,top,$(TOP_FILES),flow/top_outline.tcl flow/top_macros.tcl flow/top_pins.tcl,flow/top_pdn.tcl,scripts/top_scan_stitch.tcl scripts/port_registers.tcl scripts/block_registers.tcl build/ssfe_tile/ssfe_tile.chains,$(TILE_VIEWS),$(PLATFORM)/lef/fakeram_256x64.lef build/ssfe_tile/views/ssfe_tile.lef,build/ssfe_tile/final.gds,^fakeram_256x64$$$$))
 top: top-place
 
 # layout pictures of a placed or routed level, for review
 build/%/picture.png: build/%/7_place.odb scripts/layout_boxes.tcl scripts/layout_image.py
 	DESIGN=$* ODB=$< BOXES=build/$*/picture.boxes $(OPENROAD) scripts/layout_boxes.tcl > /dev/null
 	PICTURE_SKIP=pin,strap_M7,strap_M8,strap_M9 $(PYTHON_EXE) scripts/layout_image.py build/$*/picture.boxes $@ 1600
+build/%/routed.png: build/%/final.odb scripts/layout_boxes.tcl scripts/layout_image.py
+	DESIGN=$* ODB=$< BOXES=build/$*/routed.boxes $(OPENROAD) scripts/layout_boxes.tcl > /dev/null
+	PICTURE_SKIP=pin,strap_M7,strap_M8,strap_M9 $(PYTHON_EXE) scripts/layout_image.py build/$*/routed.boxes $@ 1600
 
 # CI gate on the tile: placed, constrained, legal and supplied, and true to the floorplan and scan targets
 ci-tile: build/ssfe_tile/7_place.odb

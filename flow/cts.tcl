@@ -28,7 +28,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # build the trunk that drives the tiles and the taps of the register tree
-set tree_nets {}
 if {[llength $trunk_clock_pins]} {
   source scripts/clock_trunk.tcl
 }
@@ -36,7 +35,7 @@ if {[llength $trunk_clock_pins]} {
 # build the tree
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter_um \
-  {*}[expr {[llength $tree_nets] ? [list -clk_nets [join $tree_nets]] : {}}]
+  {*}[expr {[llength $trunk_clock_pins] ? [list -clk_nets [join $tree_nets]] : {}}]
 set_propagated_clock [all_clocks]
 repair_clock_nets
 

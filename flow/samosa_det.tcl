@@ -57,7 +57,7 @@ set tile_chains build/ssfe_tile/ssfe_tile.chains
 set chain_max_flops 1200
 
 # placement
-set place_scripts {scripts/port_registers.tcl}
+set place_scripts {scripts/port_registers.tcl scripts/block_registers.tcl}
 set port_register_inset_um 1.0
 set place_density 0.35
 set port_buffer BUFx2_ASAP7_75t_L

@@ -43,8 +43,17 @@ proc tap_of {iterm} {
   }
 }
 
-# sort the core clock's registers by the tap that feeds them
+# free the clock gates and taps again for legalization
 set block [ord::get_db_block]
+foreach inst $fixed_drivers {
+  $inst setPlacementStatus PLACED
+}
+set clones [lmap inst [$block getInsts] {expr {[string match clone_* [$inst getName]] ? [$inst getName] : [continue]}}]
+if {[llength $clones]} {
+  error "clock balance: the tree builder cloned [llength $clones] clock drivers ([lrange $clones 0 2])"
+}
+
+# sort the core clock's registers by the tap that feeds them
 set tapped {gates {} registers {}}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -55,7 +64,9 @@ foreach inst [$block getInsts] {
   }
 }
 set tile_pins [lmap held $trunk_clock_pins {get_pins [[[lindex $held 0] getInst] getName]/clk}]
-puts "cts: [llength [dict get $tapped gates]] gated and [llength [dict get $tapped registers]] free registers"
+set untapped [lmap inst [$block getInsts] {expr {[string match SDF* [[$inst getMaster] getName]] \
+  && [tap_of [$inst findITerm CLK]] eq "" ? [$inst getName] : [continue]}}]
+puts "cts: [llength [dict get $tapped gates]] gated and [llength [dict get $tapped registers]] free registers, [llength $untapped] on no tap ([lrange $untapped 0 2])"
 
 # measure the mean arrival of a set of pins at the slow corner
 proc mean_arrival {pins} {

@@ -108,3 +108,15 @@ foreach inst [$block getInsts] {
 foreach other $trunk_other_clocks {
   lappend tree_nets [[[$block findBTerm $other] getNet] getName]
 }
+
+# hold the clock gates and the taps in place while the tree builder runs
+# The builder clones a gate or tap buffer whose sinks lie apart and moves it to their centre, but leaves
+# the clone outside the tree it balances. It skips a fixed driver.
+set fixed_drivers {}
+foreach inst [$block getInsts] {
+  if {([string match ICG* [[$inst getMaster] getName]] || [regexp {^clock_(gates|registers)_\d+$} [$inst getName]])
+      && [$inst getPlacementStatus] ne "FIRM"} {
+    $inst setPlacementStatus FIRM
+    lappend fixed_drivers $inst
+  }
+}

@@ -24,25 +24,36 @@ module leaf_bank #(
 
     assign write = lb_write && (lb_bank == 1'(b));
 
-    // gate each tile's slice of the bank, open in reset
-    // One gate per tile keeps every gated net local to its tile's pins, because a single gate for the
-    // whole bank spreads its registers over the spine and clocks them 190 ps after the others.
+    // gate each tile's metric and bits apart, open in reset
+    // Each gate keeps its net local, because the metric registers sit by the reduction and the bit
+    // registers by their tile's pins, and a gate for both would span the spine.
     for (genvar t = 0; t < NUM_TILES; t++) begin : g_tile
-      logic        tile_clk;
+      logic        metric_clk;
+      logic        bits_clk;
       logic [17:0] tile_metric;
       logic [47:0] tile_bits;
 
-      clock_gate u_gate (
+      clock_gate u_metric_gate (
         .clk         (clk),
         .enable      (write || core_reset),
         .test_enable (test_enable),
-        .gated_clk   (tile_clk)
+        .gated_clk   (metric_clk)
+      );
+
+      clock_gate u_bits_gate (
+        .clk         (clk),
+        .enable      (write || core_reset),
+        .test_enable (test_enable),
+        .gated_clk   (bits_clk)
       );
 
       // capture leaf results
-      always_ff @(posedge tile_clk) begin
+      always_ff @(posedge metric_clk) begin
         tile_metric <= leaf_metric[18*t +: 18];
-        tile_bits   <= leaf_bits[48*t +: 48];
+      end
+
+      always_ff @(posedge bits_clk) begin
+        tile_bits <= leaf_bits[48*t +: 48];
       end
 
       assign metric[18*t +: 18] = tile_metric;
