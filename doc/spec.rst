@@ -624,7 +624,8 @@ Each tile has four scan chains of its own, cut by location into vertical strips 
 both ends of a chain lie near the pin edge (four chains of about 500 flops at the current size).
 The top joins the tile chains and its own flops into at most 48 chains (``scan_in[47:0]``,
 ``scan_out[47:0]``), one clock domain per chain, with no chain longer than about 1,200 flops and
-none ending on a synchronizer's first stage. In mode ``shift``
+none ending on a synchronizer's first stage. Chain 0 holds the 70 ``clk_reg`` flops, so its ports
+are timed against ``clk_reg``, and chains 1 to 47 hold ``clk`` flops. In mode ``shift``
 both clocks run at 10 ns. ``scan_en`` selects the shift path and drives the test enable of every
 clock gate. ``scan_mode`` bypasses the reset synchronizers, so that the reset pins reach the logic
 directly.
@@ -636,7 +637,9 @@ output (QN), which drives the next flop's scan input, so every stage of a chain 
 bit.
 
 Clock gates (the ``clock_gate`` wrapper around ``ICGx1_ASAP7_75t_L``) stand on the R register sets
-(one per context and word), the leaf banks and their ranking registers, the output buffer rows,
+(one per context and word), the leaf banks (a metric gate and a bits gate for each tile in each
+bank, because the metric registers sit by the reduction and the bit registers by their tile's
+pins) and their ranking registers, the output buffer rows,
 the tile contexts (a step gate and a metric gate each) and leaf register, and the PATH and
 LLR_FORMAT registers. Every gate is open while its domain's synchronized reset is
 asserted, so that a synchronous reset reaches the gated flops. Valid bits,
@@ -742,10 +745,36 @@ Clocking
 ========
 
 ``clk`` enters at the middle of the south edge and passes through the channel between the two
-middle tiles of the south row. The top's tree runs as a trunk along the spine and taps each tile's
-clock pin at the middle of its pin edge. Tile pins are clocked earlier than the top's own registers
-by the tile's insertion delay, so that the registers on both sides of every broadcast and leaf path
-see the same clock arrival. The flat timing script checks this across both levels.
+middle tiles of the south row. Just inside the spine a buffer takes it, and a riser brings it to
+the spine's centre line. From there the trunk runs along the centre line as a balanced binary tree
+over the eight tile columns, with a repeater at least every 90 um. Each column ends in three taps
+placed at the column's x position:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Tap
+     - Drives
+   * - tiles
+     - the clock pins of the column's north and south tiles, at the middle of their pin edges
+   * - gates
+     - every clock gate whose x position lies nearest to the column
+   * - registers
+     - every ungated register nearest to the column, and the SRAMs, which hang on the nearest
+       leaf of this tree
+
+The tree builder buffers only the gate and register taps and the gated nets below the gates. It
+is run with the gates and taps held in place, because it would otherwise clone a gate whose
+registers lie apart and leave the clone outside the tree. Delay buffers in front of the taps then
+balance the tree at SS. First the register taps are delayed until the ungated registers' mean
+arrival equals the gated registers', and then the tile taps are delayed until the tiles' own
+registers (the tile pin's arrival plus the tile's insertion delay, midway between its Liberty
+model's early and late clock tree paths) reach the top's mean arrival. The tiles' registers and
+the top's registers on both sides of every broadcast and leaf path therefore see the same clock
+arrival, within the project's clock tree check of 30 ps at SS and FF.
+
+The tile has its own tree, built by the stock tree builder from its clock pin.
 
 ``clk_reg`` reaches the register block at the centre of the spine from the south edge. The only
 paths between the two clocks are the register handshake's request and acknowledge, each through a
@@ -860,8 +889,6 @@ Timing exceptions
        check
      - They pass the register block's synchronizers, or carry the command and read data, which the
        other side holds stable for at least one ``clk`` period before sampling them.
-   * - ``scan_out`` false in mode ``func``
-     - It carries shift data only, which mode ``shift`` times at 10 ns.
    * - ``scan_en`` and ``scan_mode`` held at 0 in mode ``func`` and at 1 in mode ``shift``
      - Each mode times only its own paths.
 

@@ -19,6 +19,11 @@ report_stage 9_groute_before_repair global_routing
 # global routing overflowed.
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+# Repair hold on placement parasitics where the level asks for it, because the top's thousands of
+# hold buffers each rerouted incrementally took over 40 minutes without an end.
+if {$route_hold_parasitics ne "global_routing"} {
+  estimate_parasitics -$route_hold_parasitics
+}
 foreach sdc [list $sdc_func $sdc_shift] {
   read_sdc $sdc
   repair_timing -hold -hold_margin $hold_margin_ps

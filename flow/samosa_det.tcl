@@ -58,6 +58,7 @@ set chain_max_flops 1200
 
 # placement
 set place_scripts {scripts/port_registers.tcl scripts/block_registers.tcl}
+set block_register_masters {ssfe_tile}
 set port_register_inset_um 1.0
 set place_density 0.35
 set port_buffer BUFx2_ASAP7_75t_L
@@ -80,6 +81,7 @@ set hold_margin_ps 10
 
 # routing
 set route_adjustment 0.25
+set route_hold_parasitics placement
 set port_hold_margin_ps 0
 set fill_cells {}
 foreach vt {L R} {

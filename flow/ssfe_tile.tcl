@@ -65,6 +65,7 @@ set hold_margin_ps 10
 
 # routing
 set route_adjustment 0.25
+set route_hold_parasitics global_routing
 set port_hold_margin_ps 15
 set fill_cells {}
 foreach vt {L R} {

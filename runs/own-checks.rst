@@ -60,6 +60,12 @@ top-p3, its clock tree not yet, because no level has a tree).
    * - ``check_clock_tree.py``
      - the placed tile without a tree; a stock tree on the placed top
      - FAIL (no tree; tiles -942 to -274 ps from the top's mean at SS)
+   * - ``check_flat_timing.py``
+     - a missing SPEF; the top's SPEF given for the tile; no ``sta`` on the path; a tile netlist
+       with an unknown cell; a tile SPEF with a wrong instance path; a tile SPEF cut after 20,000
+       nets; a 20 s time limit; the placed top without a clock tree
+     - FAIL in every case (14,592 nets without parasitics in the cut SPEF; setup -17,337.9 ps and
+       hold -14,586.9 ps without a tree)
    * - ``model/selftest.py``
      - one expected metric changed from 123,776 to 123,777
      - FAIL, 1 of 56 checks

@@ -1,12 +1,13 @@
 # Block input registers at their pins
 
-# Fix every register that drives only hardened-block inputs, through buffers and inverters alone, at the
-# centre of the pins it drives, as the port registers are fixed beside their ports. The broadcast
+# Fix every register that drives only inputs of the blocks named in block_register_masters, through
+# buffers and inverters alone, at the centre of the pins it drives, as the port registers are fixed
+# beside their ports. The broadcast
 # register otherwise follows its many inputs to the west end and its wires span the whole tile row.
 set block [ord::get_db_block]
 set fixed 0
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![string match SDFH* [[$inst getMaster] getName]] || [$inst getPlacementStatus] eq "FIRM"} continue
   set output [$inst findITerm QN]
   if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
 
@@ -21,7 +22,7 @@ foreach inst [$block getInsts] {
       if {![$iterm isInputSignal]} continue
       set load [$iterm getInst]
       set master [$load getMaster]
-      if {[$master isBlock]} {
+      if {[$master getName] in $block_register_masters} {
         lappend pins $iterm
       } elseif {[regexp {^(BUF|INV)x} [$master getName]] && [[$load findITerm Y] getNet] ne "NULL"} {
         lappend nets [[$load findITerm Y] getNet]

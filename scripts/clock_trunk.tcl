@@ -4,6 +4,7 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # create a placed buffer centred on a point, with its output on a new clock net
+# The net must not share the buffer's name, because a SPEF reader takes NAME:0 for a pin of that buffer.
 proc trunk_buffer {name cell x y input} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
@@ -13,7 +14,7 @@ proc trunk_buffer {name cell x y input} {
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
