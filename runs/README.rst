@@ -4,8 +4,8 @@ Runs
 
 Every run that decided something is listed here, failed ones too. The figures come from the flow's
 own reports (``build/LEVEL/reports``) at the SS corner, with an ideal clock, 5% derates and 30 ps of
-setup uncertainty, on placement parasitics. Only tile-r1 and tile-r2 have reached routing, so the hold, overflow
-and DRC columns of the placement runs stay empty. Cell counts are placed instances without taps and fill.
+setup uncertainty, on placement parasitics. Only the tile runs tile-r1 to tile-r3 have reached routing, so the hold,
+overflow and DRC columns of the placement runs stay empty. Cell counts are placed instances without taps and fill.
 
 .. list-table::
    :header-rows: 1
@@ -65,6 +65,15 @@ and DRC columns of the placement runs stay empty. Cell counts are placed instanc
      - not recorded
      - 0 router violations
      - as tile-r1
+   * - tile-r3
+     - as tile-p3, 15 ps more hold margin on the input ports at global route
+     - GDS, whole sign-off
+     - +40.0 (sign-off)
+     - 0
+     - +7.9 ps at FF (sign-off)
+     - none
+     - 0 (sign-off)
+     - 20,870 placed cells with fill excluded, utilization 64.7%
    * - top-p1
      - best-first reduction
      - detailed placement
@@ -110,9 +119,38 @@ and DRC columns of the placement runs stay empty. Cell counts are placed instanc
      - not routed
      - not routed
      - 50,396 synthesized cells, 10,431 flops
+   * - top-r1
+     - one leaf bank gate per tile, own clock trunk
+     - clock tree, stopped in repair
+     - -573.7 after the tree
+     -
+     - not timed
+     - not routed
+     - not routed
+     - the tree builder cloned ten leaf bank gates
+   * - top-r2
+     - metric and bits gates per tile, broadcast register at the tile centre
+     - global route, stopped in hold repair
+     - +10.5 after repair at the tree
+     - 0
+     - +3.3 ps at the tree
+     - none
+     - not routed
+     - 50,263 synthesized cells, 12,656 hold buffers at the tree
+   * - top-r3
+     - as top-r2, trunk nets renamed, hold at global route on placement parasitics
+     - detailed route (running)
+     - -56.4 at global route
+     - -0.74
+     - -31.4 ps (TNS -3.6 ns) at global route
+     - none
+     - not routed yet
+     - as top-r2
 
 The records:
 
 * ``tile-placement.rst``: the tile from tile-p1 to tile-p3, and its routed runs tile-r1 and tile-r2.
 * ``top-placement.rst``: the top from top-p1 to top-p5, and what is still open.
+* ``tile-signoff.rst``: the tile's run tile-r3 and its whole sign-off run.
+* ``top-clock.rst``: the top's clock trunk, from the stock tree (c1) to the taps and balance of top-r3.
 * ``own-checks.rst``: each of the project's own checks failing once on a bad input.
