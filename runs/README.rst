@@ -153,4 +153,5 @@ The records:
 * ``top-placement.rst``: the top from top-p1 to top-p5, and what is still open.
 * ``tile-signoff.rst``: the tile's run tile-r3 and its whole sign-off run.
 * ``top-clock.rst``: the top's clock trunk, from the stock tree (c1) to the taps and balance of top-r3.
+* ``top-route.rst``: the top from synthesis to routing, runs top-r1 to top-r3.
 * ``own-checks.rst``: each of the project's own checks failing once on a bad input.

@@ -1,0 +1,73 @@
+=======================
+Top to routing, r1-r3
+=======================
+
+The top runs top-r1 to top-r3 start from synthesis on the RTL of ``3684808`` (top-r1 on that of
+``801bcf7``), with the routed tile's views of tile-r3, and use the clock trunk of
+``runs/top-clock.rst``. top-r1 and top-r2 ran on 8 threads, top-r3 on 12.
+
+top-r1
+======
+
+top-r1 placed the top with one leaf bank gate per tile and stopped in the repair after the tree, at
+setup -573.7 ps on the enable of a gate clone (``clone_1_u_leaf_bank.g_bank[0].g_tile[15]``). The
+tree builder had cloned ten gates and left the clones outside the tree. The fixes are in
+``runs/top-clock.rst``.
+
+top-r2 and top-r3
+=================
+
+Placement with the broadcast register fixed at the centre of the tile pins cut the worst path of
+global placement from -327.1 ps to -27.5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+   * - 6_place (global placement)
+     - -27.5 ps
+     - -0.53 ns
+     -
+   * - 7_place (repair and detailed placement)
+     - -29.0 ps
+     - -0.079 ns
+     -
+   * - 8_cts, tree built and balanced
+     - -170.8 ps
+     - -7.26 ns
+     - -144.0 ps
+   * - 8_cts after setup repair
+     - +10.5 ps
+     - 0
+     -
+   * - 8_cts after hold repair (12,656 buffers)
+     - -24.6 ps
+     - -0.36 ns
+     - +3.3 ps
+   * - 9_groute before repair
+     - -144.7 ps
+     - -14.9 ns
+     - -80.3 ps
+   * - 9_groute after repair
+     - -56.4 ps
+     - -0.74 ns
+     - -31.4 ps
+
+The worst paths after the tree were the core reset's fanout into the clock gates' enables (about
+-100 ps, the gates' clock pins arriving 150 ps ahead of the registers) and the broadcast to the east
+tiles, and setup repair at the tree cleared them. Global routing found no overflow.
+
+In top-r2 the hold repair at global route, on global-route parasitics, had found 2,235 endpoints and
+ran for 40 minutes without printing a second line, because every inserted buffer is rerouted
+incrementally. top-r2 was stopped there. top-r3 repairs hold at that stage on placement parasitics,
+which found 137 endpoints, so the global-route estimate above still misses hold by 31.4 ps.
+
+What is open
+============
+
+At the time of this record top-r3 is in detailed routing (its first pass left 28,535 violations
+after 50 minutes on 12 threads). The top has no routed database, GDS, extracted timing or whole
+sign-off run yet, and the setup and hold misses above wait for routing and an ECO stage.
