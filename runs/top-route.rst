@@ -65,9 +65,23 @@ ran for 40 minutes without printing a second line, because every inserted buffer
 incrementally. top-r2 was stopped there. top-r3 repairs hold at that stage on placement parasitics,
 which found 137 endpoints, so the global-route estimate above still misses hold by 31.4 ps.
 
+Detailed routing
+================
+
+The first pass of detailed routing took 60 minutes on 12 threads and left 28,535 violations, most
+on M2 to M4 (M2: 6,861 end-of-line keep-outs and 3,318 shorts; M3 and M4 about 1,400 spacing
+errors each). The wiring sat low: 587 mm on M2, 383 mm on M3, 451 mm on M4, but only 99 mm on M5,
+162 mm on M6 and 1.2 mm on M7. The picture at global route (``samosa_det_groute.png``) shows the
+spine's cells in three dense clusters (the R register sets in the west, the reduction in the middle
+and the output buffer in the east) with nearly empty spine between them. The congestion map of the
+first pass was not read before the run was stopped, so that the clusters cause the M2 violations is
+a reading of the picture, not a measurement. The first optimization pass reached 20% in 15 minutes,
+and the run was stopped there.
+
 What is open
 ============
 
-At the time of this record top-r3 is in detailed routing (its first pass left 28,535 violations
-after 50 minutes on 12 threads). The top has no routed database, GDS, extracted timing or whole
-sign-off run yet, and the setup and hold misses above wait for routing and an ECO stage.
+The top has no routed database, GDS, extracted timing or whole sign-off run yet. The next run
+must spread the spine's cells (a lower local density for the clusters, or routability-driven
+placement) and hold back more of M2 at global route, so that the wiring moves up to M5 to M7.
+The setup and hold misses above then wait for routing and an ECO stage.

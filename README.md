@@ -7,7 +7,7 @@ LDPC decoder. It is hardened on ASAP7 as two levels: the path tile `ssfe_tile`, 
 placed 16 times, and the top `samosa_det`, which holds the spine logic, eight 256x64 SRAMs for the
 R factors and the tiles.
 
-![Top placed, run top-p4: SRAMs at the west end, two mirrored rows of eight tiles, spine logic between them](runs/samosa_det_place.png)
+![Top after global route, run top-r3: SRAMs at the west end, two mirrored rows of eight tiles, spine logic between them](runs/samosa_det_groute.png)
 
 **Status: not signed off.** The tile passes sign-off whole (`SIGNOFF PASS ssfe_tile`, run tile-r3,
 recorded in `runs/signoff.csv`). The top has its own clock trunk and passes global routing without
