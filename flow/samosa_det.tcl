@@ -60,7 +60,7 @@ set chain_max_flops 1200
 set place_scripts {scripts/port_registers.tcl scripts/block_registers.tcl}
 set block_register_masters {ssfe_tile}
 set port_register_inset_um 1.0
-set place_density 0.35
+set place_density 0.2
 set port_buffer BUFx2_ASAP7_75t_L
 set scan_held_ports {scan_en scan_mode}
 

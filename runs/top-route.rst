@@ -78,6 +78,26 @@ first pass was not read before the run was stopped, so that the clusters cause t
 a reading of the picture, not a measurement. The first optimization pass reached 20% in 15 minutes,
 and the run was stopped there.
 
+Placement density
+=================
+
+A scratch global placement of top-r3's scan database with a target density of 0.2 in place of 0.35
+spread the spine's cells over its whole length (``samosa_det_place_density.png``) at the same worst
+slack. The flow now places the top at 0.2, so the next run starts from that placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global placement
+     - Density 0.35 (top-r3)
+     - Density 0.2 (scratch)
+   * - Setup WNS at SS
+     - -27.5 ps
+     - -27.5 ps
+   * - Setup TNS
+     - -0.53 ns
+     - -0.30 ns
+
 What is open
 ============
 
