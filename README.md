@@ -91,8 +91,11 @@ thread count.
 
 ## Known open items
 
-- The top has no routed database yet (run top-r3 was in detailed routing), so no whole `signoff`
-  run, IR drop, DRC or LVS exists at the top, and the top's views and GDS are not built.
+- The top has no routed database yet. Run top-r3 stopped in detailed routing with 28,535 violations
+  after the first pass, its cells packed in three clusters of the spine, so no whole `signoff` run,
+  IR drop, DRC or LVS exists at the top, and the top's views and GDS are not built. The flow now
+  places the top at a density of 0.2, which spreads the cells over the spine at the same slack
+  (`runs/top-route.rst`), but that placement has not been routed.
 - The top misses setup by 56.4 ps and hold by 31.4 ps at global route. The top's insertion delay is
   about 580 ps at SS, about 330 ps of it in the trunk over 750 um.
 - The top's hold repair at global route runs on placement parasitics, because on global-route
