@@ -645,6 +645,16 @@ LLR_FORMAT registers. Every gate is open while its domain's synchronized reset i
 asserted, so that a synchronous reset reaches the gated flops. Valid bits,
 pointers and credit counters sit on ungated flops, so a stale valid bit can never survive a reset.
 
+RTL freeze
+==========
+
+The RTL is frozen at commit ``3684808``, after the last change that the clock tree runs asked for
+(a metric gate and a bits gate for each tile in each leaf bank). From it the tile outline is
+81.648 x 51.840 um, sized at 58% utilization of the synthesized scan cells (section Tile outline),
+and the top outline is 749.088 x 197.640 um, set by the tile outline, the channel rule of at most
+10 um and the spine (section Top outline). A later RTL change must give its reason and the report
+line that asked for it, and the outlines are then derived again.
+
 Floorplan
 =========
 
