@@ -41,7 +41,8 @@ Every open item stands in `signoff/pending`.
 | Bit-exact against the reference model | all 12 top and 5 tile runs pass | bench |
 | Coverage, lines and branches | tile 100% and 100%; top 100% and 99.6% | `make ci` |
 
-The tile figures come from the flow of commit `934341d`, the top's from that of `7fa3b6a`, on the RTL
+The tile figures come from the flow of commit `934341d` (a rerun with the flow of `7fa3b6a`
+gave the same DEF, netlist and views), the top's from that of `7fa3b6a`, on the RTL
 of `3684808`.
 
 The runs are described in `runs/README.rst`.
@@ -100,8 +101,6 @@ thread count.
   about 580 ps at SS, about 330 ps of it in the trunk over 750 um.
 - The top's hold repair at global route runs on placement parasitics, because on global-route
   parasitics it did not end within 40 minutes (2,235 endpoints).
-- The tile's detailed route, fill and views have not been rerun since the flow's routing settings
-  gained the top's hold setting (a line the tile does not read); its global route came out byte-equal.
 - One control mutant survives at the top: the tile's leaf register enable held open, which changes
   no top output, because the leaf banks capture the leaf bus only on a write. The interface does not
   say that the leaf outputs hold between results, so the tile bench does not check it.
