@@ -56,7 +56,8 @@ $$(eval $$(call stage,$(1),7_place,6_place.odb,placement,flow/repair.tcl $$($(1)
 $$(eval $$(call stage,$(1),8_cts,7_place.odb,clock tree,flow/cts.tcl scripts/macro_clock_taps.tcl scripts/clock_trunk.tcl scripts/clock_balance.tcl $$($(1)_SDC) constraints/$(1)_shift.sdc,CORNERS="ss ff"))
 $$(eval $$(call stage,$(1),9_groute,8_cts.odb,clock tree$$(comma)routing,flow/groute.tcl $$($(1)_SDC) constraints/$(1)_shift.sdc,CORNERS="ss ff"))
 $$(eval $$(call stage,$(1),10_droute,9_groute.odb,routing,flow/droute.tcl $$($(1)_SDC),CORNERS="ss ff"))
-$$(eval $$(call stage,$(1),final,10_droute.odb,routing,flow/finish.tcl $$($(1)_SDC),CORNERS="ss ff"))
+$$(eval $$(call stage,$(1),11_eco,10_droute.odb,routing$$(comma)eco,flow/eco.tcl $$($(1)_SDC) constraints/$(1)_shift.sdc,CORNERS="ss ff"))
+$$(eval $$(call stage,$(1),final,11_eco.odb,routing,flow/finish.tcl $$($(1)_SDC),CORNERS="ss ff"))
 build/$(1)/final.gds: build/$(1)/final.odb scripts/gds.py
 	LEF_FILES="$$(LEF_FILES) $(8)" GDS_FILES="$$(GDS_FILES) $(9)" ALLOW_EMPTY='$(10)' \
 	  $$(PYTHON_EXE) scripts/gds.py build/$(1)/final.def $$@ $(1) 2>&1 | tee build/$(1)/logs/gds.log | $$(PROGRESS)
@@ -67,9 +68,11 @@ $(2)-gpl: build/$(1)/6_place.odb
 $(2)-place: build/$(1)/7_place.odb
 $(2)-cts: build/$(1)/8_cts.odb
 $(2)-groute: build/$(1)/9_groute.odb
+$(2)-droute: build/$(1)/10_droute.odb
+$(2)-eco: build/$(1)/11_eco.odb
 $(2)-route: build/$(1)/final.odb
 $(2)-gds: build/$(1)/final.gds
-.PHONY: $(2)-synth $(2)-floorplan $(2)-gpl $(2)-place $(2)-cts $(2)-groute $(2)-route $(2)-gds
+.PHONY: $(2)-synth $(2)-floorplan $(2)-gpl $(2)-place $(2)-cts $(2)-groute $(2)-droute $(2)-eco $(2)-route $(2)-gds
 endef
 
 # One OpenROAD stage: $(1) design, $(2) stage, $(3) input, $(4) settings sections, $(5) scripts, $(6) environment
@@ -208,8 +211,11 @@ own-checks: $(OWN_CHECKS)
 .PHONY: own-checks $(OWN_CHECKS)
 
 # whole sign-off of both levels from a clean checkout, then the own checks and the hand-off views
+# Every part runs even after a failing one, and the target fails if any part failed.
 signoff: tile-gds tile-views top-gds
-	-$(SIGNOFF) run signoff/ssfe_tile.toml -j $(NUM_THREADS)
-	-$(SIGNOFF) run signoff/samosa_det.toml -j $(NUM_THREADS)
-	$(MAKE) -k own-checks handoff
+	status=0; \
+	$(SIGNOFF) run signoff/ssfe_tile.toml -j $(NUM_THREADS) || status=1; \
+	$(SIGNOFF) run signoff/samosa_det.toml -j $(NUM_THREADS) || status=1; \
+	$(MAKE) -k own-checks handoff || status=1; \
+	exit $$status
 .PHONY: signoff

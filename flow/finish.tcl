@@ -1,7 +1,7 @@
 # Finish
 
 source flow/open.tcl
-read_db $out/10_droute.odb
+read_db $out/11_eco.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
 source $rc_file

@@ -79,6 +79,11 @@ set trunk_other_clocks {clk_reg}
 set setup_margin_ps 10
 set hold_margin_ps 10
 
+# eco
+set eco_rounds 1
+set eco_setup_margin_ps 10
+set eco_hold_margin_ps 10
+
 # routing
 set route_adjustment 0.25
 set route_hold_parasitics placement

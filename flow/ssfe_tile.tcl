@@ -63,6 +63,11 @@ set cts_trunk_macros {}
 set setup_margin_ps 10
 set hold_margin_ps 10
 
+# eco
+set eco_rounds 1
+set eco_setup_margin_ps 10
+set eco_hold_margin_ps 10
+
 # routing
 set route_adjustment 0.25
 set route_hold_parasitics global_routing

@@ -1,0 +1,177 @@
+# Post-route timing ECO
+#
+# Times the routed database on its extracted parasitics in both modes. Where setup, hold or an electrical
+# limit is missed, it repairs on those parasitics, legalizes only the new and resized cells, takes the wires
+# off every signal net, and routes globally and in detail again; then it extracts
+# and times again, for at most eco_rounds rounds. A level that misses nothing passes its routed database on
+# unchanged, byte for byte.
+
+source flow/open.tcl
+set source_db $out/10_droute.odb
+read_db $source_db
+set ::clock_tree_built 1
+source $rc_file
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_clock_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set report [open $out/reports/11_eco.txt w]
+
+proc say {text} {
+  puts $text
+  puts $::report $text
+  flush $::report
+}
+
+# extract the routed wires and annotate every corner
+proc extract {tag} {
+  global out platform_dir corners
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out/11_eco_$tag.spef
+}
+proc annotate {tag} {
+  global out corners
+  foreach view_corner $corners {
+    set corner_flag [expr {[llength $corners] > 1 ? [list -corner $view_corner] : {}}]
+    read_spef {*}$corner_flag $out/11_eco_$tag.spef
+  }
+}
+
+# Read a mode. The SPEF is read again after the SDC, since a load set later is timed wrongly until then.
+proc mode {sdc tag} {
+  read_sdc $sdc
+  annotate $tag
+}
+
+# slack and electrical misses of both modes; setup at every corner, hold at every corner
+proc misses {tag} {
+  global sdc_func sdc_shift
+  set found {}
+  foreach {name sdc} [list func $sdc_func shift $sdc_shift] {
+    mode $sdc $tag
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+    set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+    set slew [sta::max_slew_violation_count]
+    set cap [sta::max_capacitance_violation_count]
+    # (the fanout count crashes this OpenROAD, and the levels set no fanout limit)
+    say [format "eco %s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps, slew %d, cap %d" \
+      $tag $name $setup $setup_tns $hold $hold_tns $slew $cap]
+    if {$setup < 0} {lappend found "$name setup"}
+    if {$hold < 0} {lappend found "$name hold"}
+    if {$slew + $cap > 0} {lappend found "$name electrical"}
+  }
+  mode $sdc_func $tag
+  return $found
+}
+
+# what a net connects, and where
+proc net_shape {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[[$inst getMaster] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+proc net_shapes {} {
+  set shapes [dict create]
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set shapes [$net getName] [net_shape $net]
+  }
+  return $shapes
+}
+
+extract r0
+set found [misses r0]
+if {![llength $found]} {
+  say "eco: no miss on the routed database; it passes on unchanged"
+  close $report
+  file copy -force $source_db $out/11_eco.odb
+  exit
+}
+
+for {set round 1} {$round <= $eco_rounds && [llength $found]} {incr round} {
+  say "eco round $round: [join $found {, }]"
+
+  # the cells as placed and the nets as routed before the change
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  }
+  set shapes [net_shapes]
+
+  # Route globally afresh first: the incremental router needs the guides of every net in this session, and
+  # without them the detailed router tore up the unchanged nets (565,618 violations on a tile).
+  global_route
+  global_route -start_incremental
+  if {[lsearch -glob $found "* electrical"] >= 0} {
+    repair_design
+  }
+  repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100
+  foreach sdc [list $sdc_func $sdc_shift] {
+    mode $sdc r[expr {$round - 1}]
+    repair_timing -hold -hold_margin $eco_hold_margin_ps
+  }
+  mode $sdc_func r[expr {$round - 1}]
+
+  # Hold every unchanged cell in place, so that legalization moves only new and resized cells.
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"} {
+      lassign [dict get $before $name] master location
+      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+
+  # Take the wires off every signal net and route them again in detail on the new guides. On a tile with
+  # 1,274 new cells, taking them off only the nets that changed or that span a changed cell left 34,082
+  # violations at 30% of the router's first pass, and taking them off every net 1,396, as in a fresh route.
+  set changed 0
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $shapes $name]} {
+      incr added
+    } elseif {[dict get $shapes $name] ne [net_shape $net]} {
+      incr changed
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set new_cells 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {incr new_cells}
+  }
+  say "eco round $round: $new_cells new cells, $changed nets changed, $added new nets"
+
+  global_route -end_incremental -congestion_report_file $out/reports/11_eco_congestion.rpt
+  detailed_route -output_drc $out/reports/11_eco_route_drc.rpt -verbose 1
+  check_antennas -report_file $out/reports/11_eco_antenna.rpt
+
+  extract r$round
+  set found [misses r$round]
+}
+if {[llength $found]} {
+  say "eco: left after $eco_rounds rounds: [join $found {, }]"
+}
+close $report
+write_db $out/11_eco.odb
