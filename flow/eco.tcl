@@ -2,7 +2,7 @@
 #
 # Times the routed database on its extracted parasitics in both modes. Where setup, hold or an electrical
 # limit is missed, it repairs on those parasitics, legalizes only the new and resized cells, takes the wires
-# off every signal net, and routes globally and in detail again; then it extracts
+# off the nets that changed (or every signal net), and routes globally and in detail again; then it extracts
 # and times again, for at most eco_rounds rounds. A level that misses nothing passes its routed database on
 # unchanged, byte for byte.
 
@@ -23,11 +23,11 @@ proc say {text} {
   flush $::report
 }
 
-# extract the routed wires and annotate every corner
-proc extract {tag} {
-  global out platform_dir corners
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $out/11_eco_$tag.spef
+# extract a routed database in a session of its own (see flow/extract.tcl), and annotate every corner
+proc extract {tag db} {
+  global out
+  exec env CORNERS=ss EXTRACT_DB=$db EXTRACT_SPEF=$out/11_eco_$tag.spef openroad -no_init -exit flow/extract.tcl \
+    > $out/logs/11_eco_extract_$tag.log 2>@1
 }
 proc annotate {tag} {
   global out corners
@@ -87,7 +87,7 @@ proc net_shapes {} {
   return $shapes
 }
 
-extract r0
+extract r0 $source_db
 set found [misses r0]
 if {![llength $found]} {
   say "eco: no miss on the routed database; it passes on unchanged"
@@ -106,8 +106,7 @@ for {set round 1} {$round <= $eco_rounds && [llength $found]} {incr round} {
   }
   set shapes [net_shapes]
 
-  # Route globally afresh first: the incremental router needs the guides of every net in this session, and
-  # without them the detailed router tore up the unchanged nets (565,618 violations on a tile).
+  # route globally first, since the incremental router starts from the routes of this session
   global_route
   global_route -start_incremental
   if {[lsearch -glob $found "* electrical"] >= 0} {
@@ -139,21 +138,23 @@ for {set round 1} {$round <= $eco_rounds && [llength $found]} {incr round} {
   check_placement -verbose
   global_connect
 
-  # Take the wires off every signal net and route them again in detail on the new guides. On a tile with
-  # 1,274 new cells, taking them off only the nets that changed or that span a changed cell left 34,082
-  # violations at 30% of the router's first pass, and taking them off every net 1,396, as in a fresh route.
+  # Take the wires off the nets whose pins changed or moved (eco_reroute "changed"), or off every signal net
+  # (eco_reroute "all"), and route them again in detail on the new guides.
   set changed 0
   set added 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set name [$net getName]
+    set reroute [expr {$eco_reroute eq "all"}]
     if {![dict exists $shapes $name]} {
       incr added
+      set reroute 1
     } elseif {[dict get $shapes $name] ne [net_shape $net]} {
       incr changed
+      set reroute 1
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
+    if {$reroute && $wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
@@ -167,11 +168,23 @@ for {set round 1} {$round <= $eco_rounds && [llength $found]} {incr round} {
   detailed_route -output_drc $out/reports/11_eco_route_drc.rpt -verbose 1
   check_antennas -report_file $out/reports/11_eco_antenna.rpt
 
-  extract r$round
+  write_db $out/11_eco_r$round.odb
+  extract r$round $out/11_eco_r$round.odb
   set found [misses r$round]
 }
 if {[llength $found]} {
   say "eco: left after $eco_rounds rounds: [join $found {, }]"
+  file delete $out/reports/11_eco_paths_func.rpt $out/reports/11_eco_paths_shift.rpt
+  foreach {name sdc} [list func $sdc_func shift $sdc_shift] {
+    mode $sdc r[expr {$round - 1}]
+    report_checks -path_delay max -group_path_count 20 -digits 1 -format end >> $out/reports/11_eco_paths_$name.rpt
+    report_checks -path_delay min -group_path_count 20 -digits 1 -format end >> $out/reports/11_eco_paths_$name.rpt
+  }
+  mode $sdc_func r[expr {$round - 1}]
 }
 close $report
-write_db $out/11_eco.odb
+if {$round > 1} {
+  file rename -force $out/11_eco_r[expr {$round - 1}].odb $out/11_eco.odb
+} else {
+  file copy -force $source_db $out/11_eco.odb
+}

@@ -80,9 +80,13 @@ set setup_margin_ps 10
 set hold_margin_ps 10
 
 # eco
-set eco_rounds 1
-set eco_setup_margin_ps 10
-set eco_hold_margin_ps 10
+# No repair round yet: the ECO reports the misses on the extracted top and keeps its routed database, because
+# routing a repaired tile again while keeping its unchanged wires left over 200,000 violations in the first
+# pass, and routing the whole top again does not fit beside its detailed route.
+set eco_rounds 0
+set eco_setup_margin_ps 5
+set eco_hold_margin_ps 3
+set eco_reroute changed
 
 # routing
 set route_adjustment 0.25

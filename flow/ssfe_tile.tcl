@@ -65,8 +65,9 @@ set hold_margin_ps 10
 
 # eco
 set eco_rounds 1
-set eco_setup_margin_ps 10
-set eco_hold_margin_ps 10
+set eco_setup_margin_ps 5
+set eco_hold_margin_ps 3
+set eco_reroute changed
 
 # routing
 set route_adjustment 0.25

@@ -78,11 +78,15 @@ levels, the four-state reset simulation, the tile flow through detailed placemen
 constraint and floorplan checks, and `signoff run --early` on the placed tile and the synthesized top.
 
 `make tile` and `make top` build each level through placement, and `make tile-gds` and `make top-gds`
-go on through the clock tree, global and detailed routing, fill, extraction and GDS. `make handoff`
+go on through the clock tree, global and detailed routing, the post-route timing ECO, fill,
+extraction and GDS. The ECO stage (`11_eco`) extracts the routed database and times both modes at SS
+and FF; where setup, hold, slew or capacitance is missed it repairs on those parasitics, legalizes
+only the new and resized cells and routes again, and a level that misses nothing keeps its routed
+database unchanged. `make handoff`
 collects the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC,
-pin order and scan chains) under `build/handoff`. `make -k signoff` rebuilds both levels to GDS,
+pin order and scan chains) under `build/handoff`. `make signoff` rebuilds both levels to GDS,
 runs `signoff` on the tile and then the top, then the project's own checks (`make own-checks`) and
-the hand-off. The own checks are the four-state reset run, the scan shift through every chain of
+the hand-off; every part runs, and the target fails if any of them fails. The own checks are the four-state reset run, the scan shift through every chain of
 the routed levels, the SLVT share, the clock tree (insertion delay, skew and tile alignment), the top
 channel widths, flat timing across both levels, and the floorplan and flow checks, which include the
 tile utilization against 58%.
