@@ -81,8 +81,8 @@ set hold_margin_ps 10
 
 # eco
 # No repair round yet: the ECO reports the misses on the extracted top and keeps its routed database, because
-# routing a repaired tile again while keeping its unchanged wires left over 200,000 violations in the first
-# pass, and routing the whole top again does not fit beside its detailed route.
+# a round routes the top again through the detailed router's whole first pass, which took over 47 minutes
+# to 70% on 8 threads in the first detailed route of the top at this placement.
 set eco_rounds 0
 set eco_setup_margin_ps 5
 set eco_hold_margin_ps 3
