@@ -87,6 +87,39 @@ proc net_shapes {} {
   return $shapes
 }
 
+# Route in detail. The router can stop with DRT-1231 on a pin without an access point, on a net that the
+# ECO did not touch: take that net's wires off too and route again, up to ten times.
+proc route_in_detail {} {
+  global out block
+  for {set try 1} {$try <= 10} {incr try} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $out/reports/11_eco_route_drc.rpt -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {![llength $pins]} {
+      error "eco: detailed route failed: $message"
+    }
+    foreach {- pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {\\ {}} $pin]]
+      }
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco: detailed route found no access point on $pin, which is on no net"
+      }
+      set wire [[$iterm getNet] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      say "eco: no access point on $pin; the wires of [[$iterm getNet] getName] taken off, routing again"
+    }
+  }
+  error "eco: detailed route still failing after ten tries"
+}
+
 extract r0 $source_db
 set found [misses r0]
 if {![llength $found]} {
@@ -165,7 +198,7 @@ for {set round 1} {$round <= $eco_rounds && [llength $found]} {incr round} {
   say "eco round $round: $new_cells new cells, $changed nets changed, $added new nets"
 
   global_route -end_incremental -congestion_report_file $out/reports/11_eco_congestion.rpt
-  detailed_route -output_drc $out/reports/11_eco_route_drc.rpt -verbose 1
+  route_in_detail
   check_antennas -report_file $out/reports/11_eco_antenna.rpt
 
   write_db $out/11_eco_r$round.odb

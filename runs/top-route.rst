@@ -1,5 +1,5 @@
 =======================
-Top to routing, r1-r3
+Top to routing, r1-r4
 =======================
 
 The top runs top-r1 to top-r3 start from synthesis on the RTL of ``3684808`` (top-r1 on that of
@@ -97,6 +97,80 @@ slack. The flow now places the top at 0.2, so the next run starts from that plac
    * - Setup TNS
      - -0.53 ns
      - -0.30 ns
+
+top-r4
+======
+
+top-r4 runs the flow of ``bc5e55e`` and later (placement density 0.2, the post-route ECO stage) on the
+RTL of ``3684808`` with the views of tile-r3, on 8 threads up to global routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+   * - 6_place (global placement)
+     - -27.5 ps
+     - -0.30 ns
+     -
+   * - 7_place (repair and detailed placement)
+     - -16.0 ps
+     - -0.21 ns
+     -
+   * - 8_cts, tree built and balanced (72 delay buffers)
+     - -88.1 ps
+     - -14.6 ns
+     - -172.5 ps
+   * - 8_cts after setup and hold repair (11,170 hold buffers)
+     - -23.4 ps
+     - -0.55 ns
+     - +2.4 ps
+   * - 9_groute before repair
+     - -107.3 ps
+     - -17.5 ns
+     - -23.9 ps
+   * - 9_groute after repair (86 slew buffers, 423 hold buffers)
+     - -58.1 ps
+     - -2.14 ns
+     - -34.7 ps
+
+The balance of the tree (``8_cts.log``) ends with the gated registers at 623.1 ps, the free ones at
+623.0 ps and the tiles' registers at 623.5 ps at SS, on placement parasitics: the spread placement
+lengthens the gated branches by about 45 ps against top-r3.
+
+The picture at global route (``samosa_det_groute_r4.png``, drawn from ``9_groute.odb`` by
+``scripts/layout_boxes.tcl`` and ``scripts/layout_image.py``, as make's picture rules do) shows the
+spine's cells spread over its whole length, with no cluster like top-r3's.
+
+The first detailed route of top-r4 was killed by the kernel at 70% of its first pass (47 minutes,
+17,932 violations so far, 22.9 GB), when test runs of the ECO stage beside it took the rest of the
+memory. It was started again on 11 threads with nothing large beside it.
+
+Post-route ECO
+==============
+
+The ECO stage (``flow/eco.tcl``, stage ``11_eco``) was developed on copies of tile-r3's routed
+database in scratch folders, with the tile's clock uncertainty raised so that the tile misses
+(the tile itself passes and keeps its database; see below). The figures are those scratch runs'.
+
+- On tile-r3 as it is, the stage read setup +39.9 ps and hold +7.9 ps on its extracted parasitics,
+  against sign-off's +40.0 ps and +7.9 ps, and passed the database on byte for byte.
+- With the extraction (``extract_parasitics``) in the ECO's own session, the detailed router read
+  the routing as hundreds of thousands of violations: 225,680 at 30% of the first pass on tile-r3
+  unchanged (extraction, global route, detailed route), against 39 without the extraction, and
+  570,104 after a repair with 121 new cells, ending in a crash. The stage now extracts in a session
+  of its own (``flow/extract.tcl``).
+- With that, the same repair (hold uncertainty 18 ps, setup 75 ps: 121 new cells, 128 nets changed)
+  routed with 119 violations after the first pass, against 4,994 in tile-r3's own first pass; the
+  router then stopped with DRT-1231 on a pin without an access point
+  (``gen_context[3].store.residual[200]_reg/D``). The stage now takes that net's wires off and
+  routes again, up to ten times.
+
+The top does not run a repair round yet (``eco_rounds 0``): a round goes through the router's whole
+first pass again, which at the top takes most of an hour, so the stage only reports the top's misses
+on its extracted parasitics (``11_eco.txt`` and ``11_eco_paths_func.rpt``, ``11_eco_paths_shift.rpt``).
 
 What is open
 ============

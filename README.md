@@ -7,13 +7,13 @@ LDPC decoder. It is hardened on ASAP7 as two levels: the path tile `ssfe_tile`, 
 placed 16 times, and the top `samosa_det`, which holds the spine logic, eight 256x64 SRAMs for the
 R factors and the tiles.
 
-![Top after global route, run top-r3: SRAMs at the west end, two mirrored rows of eight tiles, spine logic between them](runs/samosa_det_groute.png)
+![Top after global route, run top-r4: SRAMs at the west end, two mirrored rows of eight tiles, spine logic between them](runs/samosa_det_groute_r4.png)
 
 **Status: not signed off.** The tile passes sign-off whole (`SIGNOFF PASS ssfe_tile`, run tile-r3,
 recorded in `runs/signoff.csv`). The top has its own clock trunk and passes global routing without
-overflow (run top-r3), but misses setup by 56.4 ps and hold by 31.4 ps on global-route parasitics,
-and it has not reached a routed database and GDS yet, so no whole `signoff` run exists at the top.
-Every open item stands in `signoff/pending`.
+overflow (runs top-r3 and top-r4), but misses setup by 58.1 ps and hold by 34.7 ps on global-route
+parasitics (top-r4), and it has not reached a routed database and GDS yet: top-r4 is in detailed
+routing. So no whole `signoff` run exists at the top. Every open item stands in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit `3684808`. The outlines derived from it are a tile of
 81.648 x 51.840 um (core at 58% of the synthesized scan cells, 1.6:1) and a top of
@@ -24,8 +24,8 @@ Every open item stands in `signoff/pending`.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Core clock 1.111 ns, setup at SS | tile +40.0 ps (sign-off); top +10.5 ps after repair at the tree, -56.4 ps (TNS -0.74 ns) at global route | tile-r3, top-r3 |
-| Hold at FF, 8 ps uncertainty | tile +7.9 ps (sign-off); top +3.3 ps at the tree, -31.4 ps (TNS -3.6 ns) at global route | tile-r3, top-r3 |
+| Core clock 1.111 ns, setup at SS | tile +40.0 ps (sign-off); top -23.4 ps after repair at the tree, -58.1 ps (TNS -2.14 ns) at global route | tile-r3, top-r4 |
+| Hold at FF, 8 ps uncertainty | tile +7.9 ps (sign-off); top +2.4 ps at the tree, -34.7 ps (TNS -0.33 ns) at global route | tile-r3, top-r4 |
 | Register-port clock 5 ns, asynchronous | tile sign-off passes crossings; top not judged yet | tile-r3 |
 | Port budgets: vector 722 ps, R 500 ps, LLR 444 ps, register port 2 ns | met at placement | top-p4 |
 | One vector per 8 cycles | 8.00 cycles per vector | bench, test=workload |
@@ -36,14 +36,14 @@ Every open item stands in `signoff/pending`.
 | SLVT at most 25% of cells per level | 0% at both levels | tile-p3, top-p4, `check-vt` |
 | Static IR drop 3% (top 2%, tile 1%) | tile 0.31%, fed at its M6 pins; top not run | tile-r3 |
 | Tile clock | insertion 207.2 ps at SS, skew 17.7 ps, port skew 9.0 ps | tile-r3 |
-| Top clock, balanced at SS | gated registers 578.2 ps, free 573.6 ps, mean 577.3 ps, tiles' registers 575.2 ps (placement parasitics) | top-r3 |
+| Top clock, balanced at SS | gated registers 623.1 ps, free 623.0 ps, tiles' registers 623.5 ps (placement parasitics) | top-r4 |
 | About 338,000 cells placed | 342,415 (16 x 17,903 + 55,967) | tile-p3, top-p4 |
 | Bit-exact against the reference model | all 12 top and 5 tile runs pass | bench |
 | Coverage, lines and branches | tile 100% and 100%; top 100% and 99.6% | `make ci` |
 
 The tile figures come from the flow of commit `934341d` (a rerun with the flow of `7fa3b6a`
-gave the same DEF, netlist and views), the top's from that of `7fa3b6a`, on the RTL
-of `3684808`.
+gave the same DEF, netlist and views), the top's from that of `bc5e55e` (run top-r4, placement
+density 0.2), on the RTL of `3684808`.
 
 The runs are described in `runs/README.rst`.
 
@@ -97,12 +97,16 @@ thread count.
 ## Known open items
 
 - The top has no routed database yet. Run top-r3 stopped in detailed routing with 28,535 violations
-  after the first pass, its cells packed in three clusters of the spine, so no whole `signoff` run,
-  IR drop, DRC or LVS exists at the top, and the top's views and GDS are not built. The flow now
-  places the top at a density of 0.2, which spreads the cells over the spine at the same slack
-  (`runs/top-route.rst`), but that placement has not been routed.
-- The top misses setup by 56.4 ps and hold by 31.4 ps at global route. The top's insertion delay is
-  about 580 ps at SS, about 330 ps of it in the trunk over 750 um.
+  after the first pass, its cells packed in three clusters of the spine. Run top-r4 places the top at
+  a density of 0.2, which spreads the cells over the spine (`runs/top-route.rst`); its first detailed
+  route was killed for want of memory at 70% of the first pass, and the second is running. So no
+  whole `signoff` run, IR drop, DRC or LVS exists at the top, and the top's views and GDS are not
+  built.
+- The top misses setup by 58.1 ps and hold by 34.7 ps at global route (top-r4). The ECO stage does
+  not repair the top yet (`eco_rounds 0` in `flow/samosa_det.tcl`), because a repair round routes the
+  top again through the detailed router's whole first pass; it reports the misses on the extracted
+  top. The repair round itself was run only on scratch copies of the tile (`runs/top-route.rst`).
+- The top's insertion delay is about 620 ps at SS, about 330 ps of it in the trunk over 750 um.
 - The top's hold repair at global route runs on placement parasitics, because on global-route
   parasitics it did not end within 40 minutes (2,235 endpoints).
 - One control mutant survives at the top: the tile's leaf register enable held open, which changes
