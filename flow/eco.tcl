@@ -139,6 +139,25 @@ for {set round 1} {$round <= $eco_rounds && [llength $found]} {incr round} {
   }
   set shapes [net_shapes]
 
+  # Hold the clock tree as built: its nets and every cell on them stay as they are, so that no clock wire is
+  # routed again. (In a tile test that let repair touch them, the router left 103 violations after 64
+  # passes, mostly spacing between clock nets and the supply rails at clock pins.)
+  set frozen {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    if {![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend frozen $net
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend frozen $inst
+      }
+    }
+  }
+
   # route globally first, since the incremental router starts from the routes of this session
   global_route
   global_route -start_incremental
@@ -170,6 +189,9 @@ for {set round 1} {$round <= $eco_rounds && [llength $found]} {incr round} {
   }
   check_placement -verbose
   global_connect
+  foreach object $frozen {
+    $object setDoNotTouch 0
+  }
 
   # Take the wires off the nets whose pins changed or moved (eco_reroute "changed"), or off every signal net
   # (eco_reroute "all"), and route them again in detail on the new guides.
