@@ -139,13 +139,22 @@ overflow and DRC columns of the placement runs stay empty. Cell counts are place
      - 50,263 synthesized cells, 12,656 hold buffers at the tree
    * - top-r3
      - as top-r2, trunk nets renamed, hold at global route on placement parasitics
-     - detailed route (running)
+     - detailed route, stopped in the second pass
      - -56.4 at global route
      - -0.74
      - -31.4 ps (TNS -3.6 ns) at global route
      - none
-     - not routed yet
+     - 28,535 router violations after the first pass
      - as top-r2
+   * - top-r4
+     - as top-r3, placement density 0.2
+     - detailed route (running)
+     - -58.1 at global route
+     - -2.14
+     - -34.7 ps (TNS -0.33 ns) at global route
+     - none
+     - 29,136 router violations after the first pass
+     - 11,170 hold buffers at the tree, 423 at global route
 
 The records:
 
@@ -153,5 +162,5 @@ The records:
 * ``top-placement.rst``: the top from top-p1 to top-p5, and what is still open.
 * ``tile-signoff.rst``: the tile's run tile-r3 and its whole sign-off run.
 * ``top-clock.rst``: the top's clock trunk, from the stock tree (c1) to the taps and balance of top-r3.
-* ``top-route.rst``: the top from synthesis to routing, runs top-r1 to top-r3.
+* ``top-route.rst``: the top from synthesis to routing, runs top-r1 to top-r4, and the post-route ECO's tests.
 * ``own-checks.rst``: each of the project's own checks failing once on a bad input.

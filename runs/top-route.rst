@@ -146,7 +146,10 @@ spine's cells spread over its whole length, with no cluster like top-r3's.
 
 The first detailed route of top-r4 was killed by the kernel at 70% of its first pass (47 minutes,
 17,932 violations so far, 22.9 GB), when test runs of the ECO stage beside it took the rest of the
-memory. It was started again on 11 threads with nothing large beside it.
+memory. It was started again on 11 threads with nothing large beside it. Its first pass took
+65 minutes and left 29,136 violations, about as many as top-r3's 28,535, so the spread placement
+did not cut them; the wiring again sits low: 525 mm on M2, 373 mm on M3, 508 mm on M4, 92 mm on
+M5, 275 mm on M6 and 0.7 mm on M7 (1,773 mm in all).
 
 Post-route ECO
 ==============
