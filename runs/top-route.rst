@@ -178,7 +178,9 @@ on its extracted parasitics (``11_eco.txt`` and ``11_eco_paths_func.rpt``, ``11_
 What is open
 ============
 
-The top has no routed database, GDS, extracted timing or whole sign-off run yet. The next run
-must spread the spine's cells (a lower local density for the clusters, or routability-driven
-placement) and hold back more of M2 at global route, so that the wiring moves up to M5 to M7.
-The setup and hold misses above then wait for routing and an ECO stage.
+The top has no routed database, GDS, extracted timing or whole sign-off run yet; top-r4 is in
+detailed routing. Spreading the cells (top-r4) left the first pass's violations where they were
+(29,136 against 28,535), so the cause is not the clusters of top-r3 alone; the report of the
+violations' kinds comes at the end of the route. The next step is to hold back more of M2 and M3 at
+global route, so that the wiring moves up to M5 to M7, judged at global route and on the first pass.
+The setup and hold misses then wait for the ECO's repair round on the top.
