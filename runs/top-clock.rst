@@ -88,3 +88,27 @@ Runs top-r2 and top-r3 carry all of these. Their tree and balance gave::
    cts: trunk balanced with 40 delay buffers
 
 The 70 registers on no tap are the ``clk_reg`` domain, which has its own tree from its pin.
+
+top-r4: spread between gated branches
+=====================================
+
+top-r4 (placement density 0.2) balanced the means (gated 623.1 ps, free 623.0 ps, tiles' registers
+623.5 ps, 72 delay buffers), but the means hide a wide spread between gated branches. The worst
+hold path after the tree (``8_cts_tree_hold.rpt``, SS, placement parasitics) runs from a leaf bank
+register to an output buffer register, clocked 257 ps apart::
+
+   Startpoint: u_leaf_bank.g_bank[1].g_tile[15].tile_bits[13]_reg
+   Endpoint: u_llr_output.g_row[32].stored[5]_reg
+    41.2  424.7 ^ u_leaf_bank.g_bank[1].g_tile[15].u_bits_gate.gate/GCLK (ICGx1_ASAP7_75t_L)
+     0.7  497.4 ^ u_leaf_bank.g_bank[1].g_tile[15].tile_bits[13]_reg/CLK (SDFHx1_ASAP7_75t_L)
+   109.2  578.1 ^ u_llr_output.g_row[32].u_gate.gate/GCLK (ICGx1_ASAP7_75t_L)
+    85.6  663.7 ^ clkbuf_0_u_llr_output.g_row[32].row_clk/Y (BUFx12_ASAP7_75t_L)
+    13.3  754.0 ^ u_llr_output.g_row[32].stored[5]_reg/CLK (SDFHx1_ASAP7_75t_L)
+                                -172.5   slack (VIOLATED)
+
+The output buffer's row gate, an ICGx1, takes 109 ps to its output and the first buffer below it
+86 ps, so its registers sit about 130 ps after the mean and the leaf bank's about 125 ps before it.
+The hold repair after the tree then put in 11,170 buffers (about 13% of the top's cells), which
+lengthen detailed routing. What the next tree needs: gates sized to their load, and a balance of
+each gated branch against the mean rather than of the means alone. (The spread was read from this
+path; the arrivals of every gate's registers were not tabulated.)
