@@ -106,7 +106,10 @@ thread count.
   not repair the top yet (`eco_rounds 0` in `flow/samosa_det.tcl`), because a repair round routes the
   top again through the detailed router's whole first pass; it reports the misses on the extracted
   top. The repair round itself was run only on scratch copies of the tile (`runs/top-route.rst`).
-- The top's insertion delay is about 620 ps at SS, about 330 ps of it in the trunk over 750 um.
+- The top's insertion delay is about 620 ps at SS, about 330 ps of it in the trunk over 750 um. The
+  tree balances the means of gated and free registers, but gated branches spread by about 250 ps
+  around them (an ICGx1 row gate of the output buffer takes 109 ps), and the hold repair after the
+  tree adds 11,170 buffers (`runs/top-clock.rst`).
 - The top's hold repair at global route runs on placement parasitics, because on global-route
   parasitics it did not end within 40 minutes (2,235 endpoints).
 - One control mutant survives at the top: the tile's leaf register enable held open, which changes
