@@ -163,13 +163,18 @@ database in scratch folders, with the tile's clock uncertainty raised so that th
 - With the extraction (``extract_parasitics``) in the ECO's own session, the detailed router read
   the routing as hundreds of thousands of violations: 225,680 at 30% of the first pass on tile-r3
   unchanged (extraction, global route, detailed route), against 39 without the extraction, and
-  570,104 after a repair with 121 new cells, ending in a crash. The stage now extracts in a session
-  of its own (``flow/extract.tcl``).
-- With that, the same repair (hold uncertainty 18 ps, setup 75 ps: 121 new cells, 128 nets changed)
-  routed with 119 violations after the first pass, against 4,994 in tile-r3's own first pass; the
-  router then stopped with DRT-1231 on a pin without an access point
-  (``gen_context[3].store.residual[200]_reg/D``). The stage now takes that net's wires off and
-  routes again, up to ten times.
+  565,618 and 570,104 at the end of the first pass after repairs with 1,274 and 909 new cells, each
+  ending in a crash. The stage now extracts in a session of its own (``flow/extract.tcl``).
+- With that, a repair at hold uncertainty 18 ps and setup 75 ps with the stage's margins (121 new
+  cells, 128 nets changed) routed with 119 violations after the first pass, against 4,994 in
+  tile-r3's own first pass. The router then stopped with DRT-1231 on a pin without an access point
+  (``gen_context[3].store.residual[200]_reg/D``); the stage now takes that net's wires off and
+  routes again, up to ten times, and did so here.
+- That round met timing on its re-extraction (setup -5.1 ps to +6.0 ps, hold -2.1 ps to +2.8 ps),
+  but the router kept 103 violations through 64 passes, mostly spacing between clock nets and the
+  supply rails at clock pins (``11_eco_route_drc.rpt``). The stage now holds the clock nets and
+  every cell on them do-not-touch during the repair; the rerun of this test with that change had not
+  ended when this record was written.
 
 The top does not run a repair round yet (``eco_rounds 0``): a round goes through the router's whole
 first pass again, which at the top takes most of an hour, so the stage only reports the top's misses
@@ -180,7 +185,11 @@ What is open
 
 The top has no routed database, GDS, extracted timing or whole sign-off run yet; top-r4 is in
 detailed routing. Spreading the cells (top-r4) left the first pass's violations where they were
-(29,136 against 28,535), so the cause is not the clusters of top-r3 alone; the report of the
-violations' kinds comes at the end of the route. The next step is to hold back more of M2 and M3 at
-global route, so that the wiring moves up to M5 to M7, judged at global route and on the first pass.
-The setup and hold misses then wait for the ECO's repair round on the top.
+(29,136 against 28,535), so the cause is not the clusters of top-r3 alone. Half of them are on M2
+(end-of-line keep-outs 7,587, shorts 3,272, rechecks 2,088, end-of-line spacing 1,646), in about the
+proportions of the tile's own first pass (4,994 violations at 21,000 cells), so the top's trouble is
+the time that so many take to clear: the tile's route took about four times its first pass. The
+next steps are to cut the hold buffers at the tree (``runs/top-clock.rst``), to hold back more of
+M2 and M3 at global route so that the wiring moves up to M5 to M7, judged at global route and on
+the first pass, and to route on more threads with nothing large beside the run. The setup and hold
+misses then wait for the ECO's repair round on the top.
