@@ -69,9 +69,12 @@ proc misses {tag} {
 # what a net connects, and where
 proc net_shape {net} {
   set pins {}
+  set clock [expr {[$net getSigType] eq "CLOCK"}]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[[$inst getMaster] getName]"
+    # a clock net's sinks may change threshold voltage, which keeps their footprint and pins
+    set master [expr {$clock ? "" : [[$inst getMaster] getName]}]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/$master"
   }
   foreach bterm [$net getBTerms] {
     lappend pins [$bterm getName]
@@ -139,10 +142,13 @@ for {set round 1} {$round <= $eco_rounds && [llength $found]} {incr round} {
   }
   set shapes [net_shapes]
 
-  # Hold the clock tree as built: its nets and every cell on them stay as they are, so that no clock wire is
+  # Hold the clock tree as built: the clock nets and the cells that drive them stay as they are, and the
+  # registers keep their size (a threshold-voltage swap keeps the footprint), so that no clock wire is
   # routed again. (In a tile test that let repair touch them, the router left 103 violations after 64
-  # passes, mostly spacing between clock nets and the supply rails at clock pins.)
+  # passes, mostly spacing between clock nets and the supply rails at clock pins. Holding the registers
+  # themselves do-not-touch stopped hold repair, RSZ-3009 on a register's output.)
   set frozen {}
+  set sinks {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     if {![$net isDoNotTouch]} {
@@ -151,9 +157,29 @@ for {set round 1} {$round <= $eco_rounds && [llength $found]} {incr round} {
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend frozen $inst
+      if {[$iterm isOutputSignal]} {
+        if {![$inst isDoNotTouch]} {
+          $inst setDoNotTouch 1
+          lappend frozen $inst
+        }
+      } else {
+        lappend sinks $inst
+      }
+    }
+  }
+  set sizes {}
+  foreach inst $sinks {
+    if {[$inst isDoNotTouch]} continue
+    if {[regexp {^(\w+?)(x\w+?)_(ASAP7_\w+)_\w+$} [[$inst getMaster] getName] -> family size kit]} {
+      dict lappend sizes "$family $kit" $size
+    }
+  }
+  dict for {key present} $sizes {
+    lassign $key family kit
+    foreach other [get_lib_cells -quiet */${family}x*_${kit}_*] {
+      regexp {^\w+?(x\w+?)_ASAP7} [get_property $other name] -> size
+      if {$size ni $present} {
+        set_dont_use $other
       }
     }
   }

@@ -180,6 +180,62 @@ The top does not run a repair round yet (``eco_rounds 0``): a round goes through
 first pass again, which at the top takes most of an hour, so the stage only reports the top's misses
 on its extracted parasitics (``11_eco.txt`` and ``11_eco_paths_func.rpt``, ``11_eco_paths_shift.rpt``).
 
+Layer adjustment at global route
+================================
+
+Two global routes of top-r4's clock-tree database (``8_cts.odb``, before the repair at global
+route), in scratch sessions of one thread, compare the flow's adjustment of 0.25 on every layer with
+0.5 on M2 and 0.4 on M3. Both end without overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer (direction)
+     - Demand, 0.25 everywhere
+     - Usage
+     - Demand, M2 0.5, M3 0.4
+     - Usage
+   * - M2 (horizontal)
+     - 933,105
+     - 45.2%
+     - 675,228
+     - 49.4%
+   * - M3 (vertical)
+     - 614,866
+     - 23.6%
+     - 593,502
+     - 29.8%
+   * - M4 (horizontal)
+     - 892,440
+     - 44.5%
+     - 1,024,577
+     - 51.1%
+   * - M5 (vertical)
+     - 164,553
+     - 8.4%
+     - 281,542
+     - 14.3%
+   * - M6 (horizontal)
+     - 483,072
+     - 37.1%
+     - 605,033
+     - 46.5%
+   * - M7 (vertical)
+     - 654
+     - 0.05%
+     - 3,548
+     - 0.27%
+   * - Total
+     - 3,088,690
+     - 27.5%
+     - 3,183,430
+     - 32.0%
+
+The tighter M2 takes 28% of the demand off M2 for 3% more in all, but the global route took 22.5
+minutes against 5.7 (more passes to clear overflow on the way). M7 stays nearly empty either way: the
+spine is long and low, so its wiring is horizontal, and M7 runs vertically. Whether the change cuts
+the detailed router's M2 violations is not known yet: it is to be judged on a first pass.
+
 What is open
 ============
 
