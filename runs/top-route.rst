@@ -172,9 +172,11 @@ database in scratch folders, with the tile's clock uncertainty raised so that th
   routes again, up to ten times, and did so here.
 - That round met timing on its re-extraction (setup -5.1 ps to +6.0 ps, hold -2.1 ps to +2.8 ps),
   but the router kept 103 violations through 64 passes, mostly spacing between clock nets and the
-  supply rails at clock pins (``11_eco_route_drc.rpt``). The stage now holds the clock nets and
-  every cell on them do-not-touch during the repair; the rerun of this test with that change had not
-  ended when this record was written.
+  supply rails at clock pins (``11_eco_route_drc.rpt``). Holding every cell on a clock net
+  do-not-touch then stopped the hold repair (RSZ-3009: insert_buffer failed on a register's output).
+  The stage now holds the clock nets and the cells that drive them, lets registers change threshold
+  voltage but not size, and keeps the clock nets' wires. Its rerun of this test (119 new cells)
+  routed the first pass at 473 violations and had not ended when this record was written.
 
 The top does not run a repair round yet (``eco_rounds 0``): a round goes through the router's whole
 first pass again, which at the top takes most of an hour, so the stage only reports the top's misses
