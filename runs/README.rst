@@ -148,7 +148,7 @@ overflow and DRC columns of the placement runs stay empty. Cell counts are place
      - as top-r2
    * - top-r4
      - as top-r3, placement density 0.2
-     - detailed route (running)
+     - detailed route, stopped in the second pass (12,933 violations at 70%)
      - -58.1 at global route
      - -2.14
      - -34.7 ps (TNS -0.33 ns) at global route

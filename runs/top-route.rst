@@ -149,7 +149,10 @@ The first detailed route of top-r4 was killed by the kernel at 70% of its first 
 memory. It was started again on 11 threads with nothing large beside it. Its first pass took
 65 minutes and left 29,136 violations, about as many as top-r3's 28,535, so the spread placement
 did not cut them; the wiring again sits low: 525 mm on M2, 373 mm on M3, 508 mm on M4, 92 mm on
-M5, 275 mm on M6 and 0.7 mm on M7 (1,773 mm in all).
+M5, 275 mm on M6 and 0.7 mm on M7 (1,773 mm in all). The second pass came down to 12,933 at 70%,
+and the run was stopped there, after 2 hours 30 minutes of detailed routing: at the tile's pace (its
+route took about four times its first pass) it would have needed about two more hours, and then
+fill, GDS and a whole sign-off run, which did not fit in the time left.
 
 Post-route ECO
 ==============
@@ -241,8 +244,8 @@ the detailed router's M2 violations is not known yet: it is to be judged on a fi
 What is open
 ============
 
-The top has no routed database, GDS, extracted timing or whole sign-off run yet; top-r4 is in
-detailed routing. Spreading the cells (top-r4) left the first pass's violations where they were
+The top has no routed database, GDS, extracted timing or whole sign-off run yet; top-r4 was
+stopped in the second pass of detailed routing. Spreading the cells (top-r4) left the first pass's violations where they were
 (29,136 against 28,535), so the cause is not the clusters of top-r3 alone. Half of them are on M2
 (end-of-line keep-outs 7,587, shorts 3,272, rechecks 2,088, end-of-line spacing 1,646), in about the
 proportions of the tile's own first pass (4,994 violations at 21,000 cells), so the top's trouble is

@@ -12,8 +12,8 @@ R factors and the tiles.
 **Status: not signed off.** The tile passes sign-off whole (`SIGNOFF PASS ssfe_tile`, run tile-r3,
 recorded in `runs/signoff.csv`). The top has its own clock trunk and passes global routing without
 overflow (runs top-r3 and top-r4), but misses setup by 58.1 ps and hold by 34.7 ps on global-route
-parasitics (top-r4), and it has not reached a routed database and GDS yet: top-r4 is in detailed
-routing. So no whole `signoff` run exists at the top. Every open item stands in `signoff/pending`.
+parasitics (top-r4), and it has not reached a routed database and GDS yet: top-r4 was stopped in
+its second pass of detailed routing. So no whole `signoff` run exists at the top. Every open item stands in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit `3684808`. The outlines derived from it are a tile of
 81.648 x 51.840 um (core at 58% of the synthesized scan cells, 1.6:1) and a top of
@@ -99,7 +99,8 @@ thread count.
 - The top has no routed database yet. Run top-r3 stopped in detailed routing with 28,535 violations
   after the first pass, its cells packed in three clusters of the spine. Run top-r4 places the top at
   a density of 0.2, which spreads the cells over the spine (`runs/top-route.rst`); its first detailed
-  route was killed for want of memory at 70% of the first pass, and the second is running. So no
+  route was killed for want of memory at 70% of the first pass, and the second was stopped in its
+  second pass (29,136 violations after the first, 12,933 at 70% of the second). So no
   whole `signoff` run, IR drop, DRC or LVS exists at the top, and the top's views and GDS are not
   built.
 - The top misses setup by 58.1 ps and hold by 34.7 ps at global route (top-r4). The ECO stage does
