@@ -179,7 +179,14 @@ database in scratch folders, with the tile's clock uncertainty raised so that th
   do-not-touch then stopped the hold repair (RSZ-3009: insert_buffer failed on a register's output).
   The stage now holds the clock nets and the cells that drive them, lets registers change threshold
   voltage but not size, and keeps the clock nets' wires. Its rerun of this test (119 new cells)
-  routed the first pass at 473 violations and had not ended when this record was written.
+  routed the first pass at 473 violations and ended after 64 passes at 111: 76 metal spacing,
+  21 shorts, 9 end-of-line keep-outs, mostly between clock nets (``clknet_0_clk_regs``,
+  ``delaynet_3_clk``, ``clknet_0_gen_context[1].store.metric_clk``) and the supply rails, so the
+  routed clock wires, not the repair, carry them. Timing after the round: hold +1.5 ps, setup
+  -11.5 ps at one endpoint (``in_vector[212]_reg/D``, -5.1 ps before). Rerouting the unchanged
+  tile (test above) had shown 39 violations at 30% of its first pass, which may be the same kind;
+  that was not read out. The ECO round does not yet leave a clean route, so no level of record
+  runs it.
 
 The top does not run a repair round yet (``eco_rounds 0``): a round goes through the router's whole
 first pass again, which at the top takes most of an hour, so the stage only reports the top's misses
