@@ -246,7 +246,38 @@ route), in scratch sessions of one thread, compare the flow's adjustment of 0.25
 The tighter M2 takes 28% of the demand off M2 for 3% more in all, but the global route took 22.5
 minutes against 5.7 (more passes to clear overflow on the way). M7 stays nearly empty either way: the
 spine is long and low, so its wiring is horizontal, and M7 runs vertically. Whether the change cuts
-the detailed router's M2 violations is not known yet: it is to be judged on a first pass.
+the detailed router's M2 violations was then judged on a first pass: a scratch detailed route of
+top-r4's ``9_groute.odb``, guides made again at M2 0.5 and M3 0.4, on 11 threads, stopped after the
+first pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - First pass of detailed routing
+     - 0.25 everywhere (top-r4)
+     - M2 0.5, M3 0.4 (scratch)
+   * - Violations in all
+     - 29,136
+     - 25,208
+   * - M2: end-of-line keep-out, short, end-of-line, recheck
+     - 7,587, 3,272, 1,646, 2,088
+     - 4,986, 1,560, 891, 2,254
+   * - M4: short, metal spacing
+     - 1,438, 1,456
+     - 1,819, 1,745
+   * - Wire on M2, M4, M5, M6 (mm)
+     - 525, 508, 92, 275
+     - 387, 574, 161, 344
+   * - Wire in all (mm)
+     - 1,773
+     - 1,819
+   * - Time of the pass
+     - 65 min
+     - 68.5 min
+
+The tighter M2 cuts the M2 violations by 30% and all of them by 13%, for 2.6% more wire and more
+violations on M4; the pass takes as long. It is a step, not a cure: the count after the first pass
+is still five times the tile's.
 
 What is open
 ============
