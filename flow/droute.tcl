@@ -10,7 +10,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # route globally again for the guides, then in detail
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 global_route
-detailed_route -output_drc $out/reports/10_route_drc.rpt -verbose 1
+# a DRC report after every pass, to read which rules and layers the router is left with
+detailed_route -output_drc $out/reports/10_route_drc.rpt -drc_report_iter_step 1 -verbose 1
 check_antennas -report_file $out/reports/10_antenna.rpt
 
 write_db $out/10_droute.odb
