@@ -154,6 +154,41 @@ and the run was stopped there, after 2 hours 30 minutes of detailed routing: at 
 route took about four times its first pass) it would have needed about two more hours, and then
 fill, GDS and a whole sign-off run, which did not fit in the time left.
 
+The third start, on 14 threads with the flow of ``d170856`` (a DRC report after every pass; the
+routing itself as before), ran to the end: 3 hours 47 minutes of detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it
+     - Time
+   * - 0
+     - 29,136
+     - 60.8 min
+   * - 1
+     - 3,358 (M2 end-of-line keep-out 1,059, M3 spacing 397, M2 recheck 347)
+     - 86.1 min
+   * - 2
+     - 1,627
+     - 34.2 min
+   * - 3, 4, 5
+     - 49, 15, 15
+     -
+   * - 6 to 60
+     - 6
+     -
+
+The 6 left (``10_route_drc.rpt``) are all M4 metal spacing, one at each stacked SRAM: the wire on
+``read_data[0]`` of one SRAM against the obstruction of the SRAM below it, at x 27.07 um and
+36.72 um, y 56.83, 98.83 and 140.83 um. Passes 6 to 60 did not move them, so they point to the floorplan (the gap between stacked SRAMs
+at their pin edge), not to more passes; that was not tried.
+
+The rest of the flow then took 16 minutes: the ECO stage (report only) on the extracted top read
+func setup -78.0 ps (TNS -4.12 ns), hold -22.1 ps (TNS -0.84 ns), 220 slew misses, and shift hold
+-10.5 ps; then fill, extraction and the GDS (``make top-gds``). The routed picture is
+``samosa_det_routed_r4.png`` (``make build/samosa_det/routed.png``).
+
 Post-route ECO
 ==============
 
@@ -282,8 +317,8 @@ is still five times the tile's.
 What is open
 ============
 
-The top has no routed database, GDS, extracted timing or whole sign-off run yet; top-r4 was
-stopped in the second pass of detailed routing. Spreading the cells (top-r4) left the first pass's violations where they were
+top-r4 is routed (6 violations left) and streamed; its sign-off figures are in
+``signoff/pending`` and the README. Spreading the cells (top-r4) left the first pass's violations where they were
 (29,136 against 28,535), so the cause is not the clusters of top-r3 alone. Half of them are on M2
 (end-of-line keep-outs 7,587, shorts 3,272, rechecks 2,088, end-of-line spacing 1,646), in about the
 proportions of the tile's own first pass (4,994 violations at 21,000 cells), so the top's trouble is

@@ -7,13 +7,14 @@ LDPC decoder. It is hardened on ASAP7 as two levels: the path tile `ssfe_tile`, 
 placed 16 times, and the top `samosa_det`, which holds the spine logic, eight 256x64 SRAMs for the
 R factors and the tiles.
 
-![Top after global route, run top-r4: SRAMs at the west end, two mirrored rows of eight tiles, spine logic between them](runs/samosa_det_groute_r4.png)
+![Top after detailed route, run top-r4: SRAMs at the west end, two mirrored rows of eight tiles, spine logic between them](runs/samosa_det_routed_r4.png)
 
 **Status: not signed off.** The tile passes sign-off whole (`SIGNOFF PASS ssfe_tile`, run tile-r3,
-recorded in `runs/signoff.csv`). The top has its own clock trunk and passes global routing without
-overflow (runs top-r3 and top-r4), but misses setup by 58.1 ps and hold by 34.7 ps on global-route
-parasitics (top-r4), and it has not reached a routed database and GDS yet: top-r4 was stopped in
-its second pass of detailed routing. So no whole `signoff` run exists at the top. Every open item stands in `signoff/pending`.
+recorded in `runs/signoff.csv`). The top is routed and streamed (run top-r4: 6 M4 spacing violations
+left at the stacked SRAMs), and its first whole `signoff` run fails: setup -78.0 ps at SS, hold
+-22.1 ps at FF, 220 slew misses, port skew and clock slew, static IR drop of 8.7% (VDD) and 9.3%
+(VSS) against 2%, and the logic checks listed in `signoff/pending`. Every open item stands there
+with its exact failure.
 
 **RTL freeze.** The RTL is frozen at commit `3684808`. The outlines derived from it are a tile of
 81.648 x 51.840 um (core at 58% of the synthesized scan cells, 1.6:1) and a top of
@@ -96,14 +97,12 @@ thread count.
 
 ## Known open items
 
-- The top has no routed database yet. Run top-r3 stopped in detailed routing with 28,535 violations
-  after the first pass, its cells packed in three clusters of the spine. Run top-r4 places the top at
-  a density of 0.2, which spreads the cells over the spine (`runs/top-route.rst`); its first detailed
-  route was killed for want of memory at 70% of the first pass, and the second was stopped in its
-  second pass (29,136 violations after the first, 12,933 at 70% of the second). So no
-  whole `signoff` run, IR drop, DRC or LVS exists at the top, and the top's views and GDS are not
-  built.
-- The top misses setup by 58.1 ps and hold by 34.7 ps at global route (top-r4). The ECO stage does
+- The top (top-r4) routed in 3 h 47 min on 14 threads and left 6 M4 spacing violations, each an
+  SRAM's `read_data[0]` wire against the SRAM below it (`runs/top-route.rst`). Its whole sign-off
+  run fails on the items of `signoff/pending`; the logic items (equivalence and RTL match at the
+  tiles' scan inputs, 310 registers' next states, unread `reg_wdata[31:16]`, the register port's
+  crossings as listed) were found on this first routed netlist and are not yet read.
+- The top misses setup by 78.0 ps and hold by 22.1 ps after extraction (top-r4, sign-off). The ECO stage does
   not repair the top yet (`eco_rounds 0` in `flow/samosa_det.tcl`), because a repair round routes the
   top again through the detailed router's whole first pass; it reports the misses on the extracted
   top. The repair round itself was run only on scratch copies of the tile (`runs/top-route.rst`).
