@@ -25,8 +25,8 @@ with its exact failure.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Core clock 1.111 ns, setup at SS | tile +40.0 ps (sign-off); top -23.4 ps after repair at the tree, -58.1 ps (TNS -2.14 ns) at global route | tile-r3, top-r4 |
-| Hold at FF, 8 ps uncertainty | tile +7.9 ps (sign-off); top +2.4 ps at the tree, -34.7 ps (TNS -0.33 ns) at global route | tile-r3, top-r4 |
+| Core clock 1.111 ns, setup at SS | tile +40.0 ps (sign-off); top -78.0 ps (sign-off, 147 endpoints, TNS -4.11 ns) | tile-r3, top-r4 |
+| Hold at FF, 8 ps uncertainty | tile +7.9 ps (sign-off); top -22.1 ps (sign-off, 157 endpoints) | tile-r3, top-r4 |
 | Register-port clock 5 ns, asynchronous | tile sign-off passes crossings; top not judged yet | tile-r3 |
 | Port budgets: vector 722 ps, R 500 ps, LLR 444 ps, register port 2 ns | met at placement | top-p4 |
 | One vector per 8 cycles | 8.00 cycles per vector | bench, test=workload |
@@ -35,7 +35,7 @@ with its exact failure.
 | Tile utilization 58%, 1.6:1 | core sized at 58% of the synthesized scan cells, 1.59:1; 64.7% after the tree, hold buffers and repair (sign-off) | tile-r3 |
 | Top channels at most 10 um | 9.632 um (SRAM), 4.32 um (between tiles) | top-p4, `check-channels` |
 | SLVT at most 25% of cells per level | 0% at both levels | tile-p3, top-p4, `check-vt` |
-| Static IR drop 3% (top 2%, tile 1%) | tile 0.31%, fed at its M6 pins; top not run | tile-r3 |
+| Static IR drop 3% (top 2%, tile 1%) | tile 0.31%, fed at its M6 pins; top 8.73% VDD, 9.26% VSS at its feed points | tile-r3, top-r4 |
 | Tile clock | insertion 207.2 ps at SS, skew 17.7 ps, port skew 9.0 ps | tile-r3 |
 | Top clock, balanced at SS | gated registers 623.1 ps, free 623.0 ps, tiles' registers 623.5 ps (placement parasitics) | top-r4 |
 | About 338,000 cells placed | 342,415 (16 x 17,903 + 55,967) | tile-p3, top-p4 |
