@@ -75,6 +75,12 @@ set trunk_buffer_cell BUFx12_ASAP7_75t_L
 set trunk_delay_cell BUFx4_ASAP7_75t_L
 set trunk_segment_um 90
 set trunk_tolerance_ps 8
+# Balance each gated branch, not only the means (scripts/clock_balance.tcl). Off: in a scratch run it cut
+# the hold buffers at the tree from 11,170 to 7,054, but setup at global route fell from -58.1 to -112.4 ps
+# on a path between two free registers' column trees, whose spread the balance does not touch yet.
+set clock_branch_balance 0
+set clock_branch_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+set clock_branch_step_ps 20
 set trunk_other_clocks {clk_reg}
 set setup_margin_ps 10
 set hold_margin_ps 10

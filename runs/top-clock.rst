@@ -112,3 +112,106 @@ The hold repair after the tree then put in 11,170 buffers (about 13% of the top'
 lengthen detailed routing. What the next tree needs: gates sized to their load, and a balance of
 each gated branch against the mean rather than of the means alone. (The spread was read from this
 path; the arrivals of every gate's registers were not tabulated.)
+
+c6: balance of each gated branch (scratch)
+==========================================
+
+``scripts/clock_balance.tcl`` can now balance each gated branch against the mean of all registers,
+after the balance of the means (setting ``clock_branch_balance``, off in the flow). A branch whose
+registers come late gets the next larger clock gate, up to ICGx5, while it stays late; one whose
+registers come early gets delay buffers (BUFx4) ahead of the gate's clock pin, one for each 20 ps of
+the gap, and the rounds repeat until every branch lies within the trunk's tolerance (8 ps) or
+nothing more can change. The free registers are then balanced against the gated ones again, and the
+tiles against the top.
+
+Measured in a scratch run of ``flow/cts.tcl`` and ``flow/groute.tcl`` on one thread, from top-r4's
+``7_place.odb``, with the balance switched on (SS, placement parasitics at the tree). Before it,
+the 150 gated branches spread over 217.6 ps; the means by kind of gate, from a table of each gate's
+registers written from top-r4's ``8_cts.odb`` in a scratch session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gates (top-r4)
+     - Gates
+     - Registers
+     - Buffers a gate
+     - Gate clock pin
+     - Registers' mean
+   * - reduction rank gates
+     - 2
+     - 240
+     - 32
+     - 430.5 ps
+     - 611 to 612 ps
+   * - leaf bank metric gates
+     - 32
+     - 576
+     - 3.9
+     - 425.3 ps
+     - 490 to 595 ps
+   * - leaf bank bits gates
+     - 32
+     - 1,536
+     - 7.8
+     - 427.8 ps
+     - 520 to 584 ps
+   * - register block path gates
+     - 16
+     - 256
+     - 3.7
+     - 424.5 ps
+     - 496 to 602 ps
+   * - issue controller word gates
+     - 12
+     - 2,944
+     - 25.2
+     - 423.3 ps
+     - 623 to 671 ps
+   * - output buffer row gates
+     - 55
+     - 2,695
+     - 8.4
+     - 446.2 ps
+     - 641 to 707 ps
+
+Inside a branch the registers lie within 6 ps of each other, except the issue controller's words
+(61 ps). The gates' clock pins all arrive within about 25 ps; the spread comes from what lies below
+the gates: an ICGx1 driving eight or nine buffers (output rows) against three or four (metric and
+path gates).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-r4 (means only)
+     - c6 (each branch)
+   * - Spread between gated branches
+     - 217.6 ps
+     - 35.5 ps, after 7 rounds
+   * - Delay buffers in the clock
+     - 72
+     - 489
+   * - Clock gates by size, ICGx1/x2/x3/x4/x5
+     - 150/0/0/0/0
+     - 19/73/40/3/15
+   * - After the tree: setup, hold
+     - -88.1 ps, -172.5 ps (TNS -102.0 ns)
+     - -86.4 ps, -148.8 ps (TNS -69.5 ns)
+   * - After repair at the tree: setup, hold, hold buffers
+     - -23.4 ps, +2.4 ps, 11,170
+     - -2.1 ps, +1.3 ps, 7,054
+   * - Global route, after its repair: setup, hold
+     - -58.1 ps (TNS -2.14 ns), -34.7 ps
+     - -112.4 ps (TNS -9.08 ns), -17.5 ps
+
+The worst hold after the tree is no longer between gated branches but at the R input ports
+(``rmat_data[97]`` to ``u_rmat_input.word_data[97]_reg``): the port delay counts from a register
+near the mean (early, with the 0.95 derate, at 589 ps), and the capturing register sits at 730 ps,
+on a leaf of the free registers' tree that also clocks two SRAMs. The worst setup path at global
+route runs between two free registers of the reduction on different column taps
+(``u_reduction.choice_select[1][4]_reg`` clocked at 724.5 ps, ``difference_negative[5]_reg`` at
+567.9 ps after the period), over a net with a 154 ps wire. So the free registers' column trees
+spread as the gated branches did, which the balance of their mean hides; the next step is to treat
+each free register tap and each leaf that clocks an SRAM as a branch as well. Until setup at global
+route is back, the balance stays off in the flow.

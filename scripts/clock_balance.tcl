@@ -96,12 +96,98 @@ proc delay_taps {kind} {
   }
 }
 
-# give the free registers the gated registers' arrival, then the tiles' registers the top's
+# the registers behind a clock gate, through the buffers of its tree
+proc branch_sinks {gate} {
+  set pins {}
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[string match SDF* $master]} {
+        lappend pins [get_pins [$inst getName]/CLK]
+      }
+    }
+  }
+  return $pins
+}
+
+# Balance each gated branch against the mean of all registers. The trunk balance above matches only the
+# means, and the branches behind the gates spread about it (top-r4: 490 to 707 ps at SS). A late branch's
+# gate is sized up while that brings its registers closer to the mean; an early branch gets delay buffers
+# ahead of the gate's clock pin, as many as the gap needs at clock_branch_step_ps a buffer.
+proc balance_branches {} {
+  global corner trunk_tolerance_ps trunk_delay_cell clock_branch_step_ps clock_branch_sizes delay_count
+  set block [ord::get_db_block]
+  set branches {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set pins [branch_sinks $inst]
+      if {[llength $pins]} {
+        dict set branches [$inst getName] $pins
+      }
+    }
+  }
+  set sized 0
+  set delayed 0
+  for {set round 0} {$round < 12} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set target [mean_clock_arrival clk $corner]
+    set offsets {}
+    dict for {name pins} $branches {
+      dict set offsets $name [expr {[mean_arrival $pins] - $target}]
+    }
+    set spread [expr {[tcl::mathfunc::max {*}[dict values $offsets]] - [tcl::mathfunc::min {*}[dict values $offsets]]}]
+    puts [format "cts: branches round %d, mean %.1f ps, %d branches spread over %.1f ps, %d sized, %d delayed" \
+      $round $target [dict size $branches] $spread $sized $delayed]
+    set changed 0
+    dict for {name offset} $offsets {
+      set gate [$block findInst $name]
+      if {$offset > $trunk_tolerance_ps} {
+        # a late branch: the next larger gate, up to the largest
+        set master [[$gate getMaster] getName]
+        regexp {^(ICGx\d+)(_.*)$} $master -> size flavor
+        set next [lindex $clock_branch_sizes [expr {[lsearch $clock_branch_sizes $size] + 1}]]
+        if {$next ne ""} {
+          $gate swapMaster [[ord::get_db] findMaster $next$flavor]
+          incr sized
+          set changed 1
+        }
+      } elseif {$offset < -$trunk_tolerance_ps} {
+        # an early branch: delay buffers ahead of the gate
+        set count [expr {max(1, int(round(-$offset / $clock_branch_step_ps)))}]
+        set input [$gate findITerm CLK]
+        set box [$gate getBBox]
+        for {set i 0} {$i < $count} {incr i} {
+          set net [trunk_buffer clock_delay_[incr delay_count] $trunk_delay_cell [$box xMin] [$box yMin] [$input getNet]]
+          $input connect $net
+        }
+        incr delayed $count
+        set changed 1
+      }
+    }
+    if {!$changed} break
+  }
+}
+
+# give the free registers the gated registers' arrival, then (with clock_branch_balance) each gated branch
+# the mean of all registers and the free ones the gated ones' again, then the tiles' registers the top's
 set delays {}
 set delay_count 0
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
-foreach step {free tiles} {
+foreach step [expr {$clock_branch_balance ? {free branches free tiles} : {free tiles}}] {
+  if {$step eq "branches"} {
+    balance_branches
+    continue
+  }
   for {set round 0} {$round < 40} {incr round} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
