@@ -13,7 +13,7 @@ mkdir -p "$(dirname "$sum")"
 {
   sha256sum "$@" || exit 1
   echo "$sections" | tr ',' '\n' | while read -r section; do
-    awk -v want="$section" '/^# /{name = substr($0, 3)} name == want' "$settings"
+    awk -v want="$section" '/^# [a-z][a-z ]*$/{name = substr($0, 3)} name == want' "$settings"
   done
 } > "$sum.new" || exit 1
 
