@@ -4,7 +4,7 @@ Runs
 
 Every run that decided something is listed here, failed ones too. The figures come from the flow's
 own reports (``build/LEVEL/reports``) at the SS corner, with an ideal clock, 5% derates and 30 ps of
-setup uncertainty, on placement parasitics. Only the tile runs tile-r1 to tile-r3 have reached routing, so the hold,
+setup uncertainty, on placement parasitics, unless a cell names another source. Only tile-r1 to tile-r3 and top-r4 have reached routing, so the hold,
 overflow and DRC columns of the placement runs stay empty. Cell counts are placed instances without taps and fill.
 
 .. list-table::
@@ -148,12 +148,12 @@ overflow and DRC columns of the placement runs stay empty. Cell counts are place
      - as top-r2
    * - top-r4
      - as top-r3, placement density 0.2
-     - detailed route, stopped in the second pass (12,933 violations at 70%)
-     - -58.1 at global route
-     - -2.14
-     - -34.7 ps (TNS -0.33 ns) at global route
+     - GDS and a whole sign-off run (third detailed route, 14 threads, 3 h 47 min)
+     - -78.0 (sign-off, SS)
+     - -4.11
+     - -22.1 ps at FF (sign-off)
      - none
-     - 29,136 router violations after the first pass
+     - 6 router violations (M4 spacing at the SRAM stack)
      - 11,170 hold buffers at the tree, 423 at global route
 
 The records:
@@ -161,6 +161,7 @@ The records:
 * ``tile-placement.rst``: the tile from tile-p1 to tile-p3, and its routed runs tile-r1 and tile-r2.
 * ``top-placement.rst``: the top from top-p1 to top-p5, and what is still open.
 * ``tile-signoff.rst``: the tile's run tile-r3 and its whole sign-off run.
-* ``top-clock.rst``: the top's clock trunk, from the stock tree (c1) to the taps and balance of top-r3.
+* ``top-clock.rst``: the top's clock trunk, from the stock tree (c1) to the taps and balance of top-r3, the spread of
+  top-r4's gated branches and the balance of each branch (c6, scratch).
 * ``top-route.rst``: the top from synthesis to routing, runs top-r1 to top-r4, and the post-route ECO's tests.
 * ``own-checks.rst``: each of the project's own checks failing once on a bad input.
