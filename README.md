@@ -14,7 +14,9 @@ recorded in `runs/signoff.csv`). The top is routed and streamed (run top-r4: 6 M
 left at the stacked SRAMs), and its first whole `signoff` run fails: setup -78.0 ps at SS, hold
 -22.1 ps at FF, 220 slew misses, port skew and clock slew, static IR drop of 8.7% (VDD) and 9.3%
 (VSS) against 2%, and the logic checks listed in `signoff/pending`. Every open item stands there
-with its exact failure.
+with its exact failure. DRC, LVS, gate-level simulation, power and placement pass at the top. The own checks on the routed top: scan shift, SLVT share and channels
+pass; the clock tree check fails (tiles' registers up to 71.3 ps from the top's mean at SS, against
+30 ps); flat timing was not run.
 
 **RTL freeze.** The RTL is frozen at commit `3684808`. The outlines derived from it are a tile of
 81.648 x 51.840 um (core at 58% of the synthesized scan cells, 1.6:1) and a top of
