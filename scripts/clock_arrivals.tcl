@@ -29,6 +29,15 @@ foreach clock_port [dict keys $::env(CLOCKS)] {
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
+
+# drive a hardened block's clock port as the top's trunk does
+# The block's SDC drives every input from a BUFx2, which put the tile's registers about 20 ps later than
+# the BUFx12 of the top's tile taps does.
+if {$::env(BLOCK) eq ""} {
+  foreach clock_port [dict keys $::env(CLOCKS)] {
+    set_driving_cell -lib_cell BUFx12_ASAP7_75t_L -pin Y [get_ports $clock_port]
+  }
+}
 source $rc_file
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef [string map [list CORNER $corner] $::env(SPEF)]
