@@ -8,7 +8,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 set block [ord::get_db_block]
 
-# take the non-default rules off the clock nets, as in the ECO's own session
+# take the non-default rules off the clock nets, as the routing session does
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL

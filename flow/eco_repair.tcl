@@ -1,0 +1,71 @@
+# Post-route ECO: repair in one mode
+
+source flow/eco_mode.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_clock_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+set_dont_use $dont_use_cells
+
+# Hold the clock tree as built: the clock nets and the cells that drive them stay as they are, and the
+# registers keep their size (a threshold-voltage swap keeps the footprint), so that no clock wire is
+# routed again. (In a tile test that let repair touch them, the router left 103 violations after 64
+# passes, mostly spacing between clock nets and the supply rails at clock pins. Holding the registers
+# themselves do-not-touch stopped hold repair, RSZ-3009 on a register's output.)
+set frozen {}
+set sinks {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  if {![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend frozen $net
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend frozen $inst
+      }
+    } else {
+      lappend sinks $inst
+    }
+  }
+}
+set sizes {}
+foreach inst $sinks {
+  if {[$inst isDoNotTouch]} continue
+  if {[regexp {^(\w+?)(x\w+?)_(ASAP7_\w+)_\w+$} [[$inst getMaster] getName] -> family size kit]} {
+    dict lappend sizes "$family $kit" $size
+  }
+}
+dict for {key present} $sizes {
+  lassign $key family kit
+  foreach other [get_lib_cells -quiet */${family}x*_${kit}_*] {
+    regexp {^\w+?(x\w+?)_ASAP7} [get_property $other name] -> size
+    if {$size ni $present} {
+      set_dont_use $other
+    }
+  }
+}
+
+# Route globally, then annotate. The resizer builds buffered nets on the global route (without one it
+# crashed in getPinGridPositions). Routed after the SPEF was read, a database that an earlier mode had
+# repaired lost most of its annotation (shift hold -4.2 ps in place of +3.5 ps on a tile).
+global_route
+global_route -start_incremental
+annotate
+
+# repair what the mode misses, setup in the functional mode only
+puts "eco repair $mode: $::env(ECO_FOUND)"
+if {"electrical" in $::env(ECO_FOUND)} {
+  repair_design
+}
+if {$mode eq "func"} {
+  repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100
+}
+repair_timing -hold -hold_margin $eco_hold_margin_ps
+
+# release the clock tree and write the repaired database, placed but not yet legal
+foreach object $frozen {
+  $object setDoNotTouch 0
+}
+write_db $::env(ECO_OUT)
