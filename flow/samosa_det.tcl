@@ -95,10 +95,9 @@ set setup_margin_ps 10
 set hold_margin_ps 10
 
 # eco
-# No repair round yet: the ECO reports the misses on the extracted top and keeps its routed database, because
-# a round routes the top again through the detailed router's whole first pass, which took over 47 minutes
-# to 70% on 8 threads in the first detailed route of the top at this placement.
-set eco_rounds 0
+# One repair round, because a round routes the top again through the detailed router's whole first pass
+# (over 47 minutes to 70% on 8 threads in the first detailed route of the top).
+set eco_rounds 1
 set eco_setup_margin_ps 5
 set eco_hold_margin_ps 3
 set eco_reroute changed
