@@ -1,6 +1,7 @@
 # Post-route ECO
 
 source flow/open.tcl
+source flow/session.tcl
 set source_db $out/10_droute.odb
 set report [open $out/reports/11_eco.txt w]
 
