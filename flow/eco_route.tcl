@@ -47,11 +47,6 @@ foreach net [$block getNets] {
   }
 }
 
-# Route every net globally on the repaired netlist, so that each has a guide, and follow legalization and
-# the nets taken off incrementally from there.
-global_route
-global_route -start_incremental
-
 # Hold every unchanged cell in place, so that legalization moves only new and resized cells.
 set held {}
 foreach inst [$block getInsts] {
@@ -95,7 +90,10 @@ foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} {incr new_cells}
 }
 puts "eco route: $new_cells new cells, $changed nets changed, $added new nets"
-global_route -end_incremental -congestion_report_file $out/reports/11_eco_congestion.rpt
+
+# Route every net globally on the legalized netlist, so that each has a guide. Before legalization, the
+# top's repair cells over the tiles' obstructions left global routing congested (GRT-0116).
+global_route -congestion_report_file $out/reports/11_eco_congestion.rpt
 
 # Route in detail. The router can stop with DRT-1231 on a pin without an access point, on a net that the
 # ECO did not touch: take that net's wires off too and route again, up to ten times.
