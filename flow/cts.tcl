@@ -52,17 +52,15 @@ estimate_parasitics -placement
 report_clock_skew > $out/reports/8_cts_skew.rpt
 report_stage 8_cts_tree
 
-# repair setup, then hold in both modes
+# repair setup and hold in the functional mode
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ps
-read_sdc $sdc_shift
-repair_timing -hold -hold_margin $hold_margin_ps
-read_sdc $sdc_func
+write_db $out/8_cts_func.odb
 
-# legalize
-detailed_placement
-check_placement -verbose
-global_connect
-report_stage 8_cts
-
-write_db $out/8_cts.odb
+# Repair hold in the shift mode, then legalize, each in a session that reads only its own mode. One session
+# holds every constraint that it has read, and an input delay with a reference pin can be neither replaced
+# nor unset, so a second mode read into it leaks into the first.
+session 8_cts_shift flow/hold_shift.tcl STAGE=8_cts HOLD_PARASITICS=placement HOLD_PORT_MARGIN_PS=0 \
+  HOLD_DB=$out/8_cts_func.odb HOLD_OUT=$out/8_cts_shift.odb
+session 8_cts_legalize flow/cts_legalize.tcl
+file delete $out/8_cts_func.odb $out/8_cts_shift.odb

@@ -14,7 +14,7 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route
 global_route -congestion_report_file $out/reports/9_congestion.rpt
 report_stage 9_groute_before_repair global_routing
 
-# repair on the routed estimate, then hold in both modes
+# repair on the routed estimate, then hold in the functional mode
 # A wider hold margin here does not pay: at 25 or 30 ps it put 2,100 to 3,100 more buffers in the tile and
 # global routing overflowed.
 repair_design
@@ -24,35 +24,20 @@ repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 if {$route_hold_parasitics ne "global_routing"} {
   estimate_parasitics -$route_hold_parasitics
 }
-foreach sdc [list $sdc_func $sdc_shift] {
-  read_sdc $sdc
+repair_timing -hold -hold_margin $hold_margin_ps
+
+# repair the input ports once more against an earlier arrival
+# Extraction took up to 21 ps of hold off the port paths' global-route estimate, and only a handful of
+# endpoints are involved, so the ports get their own wider margin here.
+if {$port_hold_margin_ps > 0} {
+  set_input_delay {*}[at_mean_arrival clk] -min [expr {-$port_hold_margin_ps}] [all_inputs -no_clocks]
   repair_timing -hold -hold_margin $hold_margin_ps
-
-  # repair the input ports once more against an earlier arrival
-  # Extraction took up to 21 ps of hold off the port paths' global-route estimate, and only a handful of
-  # endpoints are involved, so the ports get their own wider margin here.
-  if {$port_hold_margin_ps > 0} {
-    set_input_delay {*}[at_mean_arrival clk] -min [expr {-$port_hold_margin_ps}] [all_inputs -no_clocks]
-    repair_timing -hold -hold_margin $hold_margin_ps
-  }
 }
-read_sdc $sdc_func
+write_db $out/9_groute_func.odb
 
-# legalize what repair moved and route it again
-detailed_placement
-check_placement -verbose
-global_connect
-global_route -congestion_report_file $out/reports/9_congestion.rpt
-
-# Repair slew once more on the routed estimate, because the hold buffers, sized on placement parasitics at
-# the top, leave pins over the limit (192 to 53 on a routed top's estimate, slack unchanged).
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-detailed_placement
-global_route -end_incremental
-check_placement -verbose
-global_connect
-report_stage 9_groute global_routing
-
-write_db $out/9_groute.odb
+# Repair hold in the shift mode in a session of its own, as at the clock tree, then legalize, route and
+# repair slew in the functional mode.
+session 9_groute_shift flow/hold_shift.tcl STAGE=9_groute HOLD_PARASITICS=$route_hold_parasitics \
+  HOLD_PORT_MARGIN_PS=$port_hold_margin_ps HOLD_DB=$out/9_groute_func.odb HOLD_OUT=$out/9_groute_shift.odb
+session 9_groute_legalize flow/groute_legalize.tcl
+file delete $out/9_groute_func.odb $out/9_groute_shift.odb

@@ -1,0 +1,30 @@
+# Global route: legalization, routing and slew repair
+
+source flow/open.tcl
+read_db $out/9_groute_shift.odb
+set ::clock_tree_built 1
+read_sdc $sdc_func
+source $rc_file
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_clock_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+
+# legalize what both modes' repairs placed and route it again
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -congestion_report_file $out/reports/9_congestion.rpt
+
+# Repair slew once more on the routed estimate, because the hold buffers, sized on placement parasitics at
+# the top, leave pins over the limit (192 to 53 on a routed top's estimate, slack unchanged).
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+global_connect
+report_stage 9_groute global_routing
+
+write_db $out/9_groute.odb
