@@ -1,6 +1,7 @@
 # Clock tree
 
 source flow/open.tcl
+source flow/session.tcl
 read_db $out/7_place.odb
 read_sdc $sdc_func
 source $rc_file

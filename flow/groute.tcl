@@ -1,6 +1,7 @@
 # Global route
 
 source flow/open.tcl
+source flow/session.tcl
 read_db $out/8_cts.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
