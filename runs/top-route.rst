@@ -239,7 +239,9 @@ the clock uncertainty raised to 75 ps for setup and 18 ps for hold, 3 threads):
   (``flow/eco_clean.tcl``), and the test round ends with no router violation, setup -12.1 ps at one
   endpoint (-5.1 ps before) and hold +1.2 ps (-2.1 ps before), in about 30 minutes on 3 threads.
 
-Because the cleanup writes the database from another session, the stage allows one round only.
+Because the cleanup writes the database from another session, the stage allowed one round only. Since
+``0794751`` every round starts from the database that the one before it wrote, and more rounds are
+allowed (``runs/ecos.rst``).
 
 The top does not run a repair round yet (``eco_rounds 0``): a round goes through the router's whole
 first pass again, which at the top takes most of an hour, so the stage only reports the top's misses
@@ -432,7 +434,7 @@ So the shift mode's hold repair in those stages does not see the scan inputs' ho
 stages' own reports after the second functional read show the shift mode's 7 ns output delay against
 the functional bound (top-r6's ``8_cts``: setup -6,716.6 ps at ``scan_out[4]``). Sign-off reads every
 mode in a session of its own and is not affected. The repair needs each mode in a session of its own
-in the flow as well; that is not done yet.
+in the flow as well, which the flow now does (``runs/ecos.rst``).
 
 top-r6: make signoff from a clean checkout
 ==========================================
@@ -527,7 +529,7 @@ clock slew and 222 slew misses at SS (``signoff/pending``). The next run takes, 
 - the tree of c12 (``runs/top-clock.rst``), already merged, for the port skew, the SRAM arrivals and
   the slews at the tree,
 - each mode in a session of its own in the tree and global-route stages, so that the shift mode's
-  hold repair sees the scan inputs,
+  hold repair sees the scan inputs (in the flow since ``5e8d4ba``, ``runs/ecos.rst``),
 - the ECO's repair round on the top (``eco_rounds 1``), which now routes clean on the tile's test;
   on the top it routes the design once more, about an hour at this machine's pace,
 - chains stitched along the clock branches, since 5,090 of the 5,816 endpoints near the hold margin
