@@ -59,8 +59,11 @@ puts "eco repair $mode: $::env(ECO_FOUND)"
 if {"electrical" in $::env(ECO_FOUND)} {
   repair_design
 }
+# Repair setup by sizing, threshold voltage and pin swaps only. A clone or a new buffer is placed by
+# legalization and routed afresh, and on top-r7 a cloned buffer that read -2.0 ps at the repair put a
+# register's output on a 12.6 fF net after routing (setup -44.2 ps before the round, -93.0 ps after).
 if {$mode eq "func"} {
-  repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100
+  repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -skip_gate_cloning -skip_buffering
 }
 repair_timing -hold -hold_margin $eco_hold_margin_ps
 
