@@ -6,14 +6,13 @@ The clock-tree, global-route and ECO stages used to time and repair both modes i
 session, reading the functional constraints, then the shift constraints, then the functional ones
 again. ``read_sdc`` adds to what a session holds, and an input delay with a reference pin can be
 neither replaced nor unset, so the modes leaked into each other (``runs/top-route.rst``, "Both modes in
-one flow session"). Since ``0794751`` (ECO stage) and ``5e8d4ba`` (clock tree and global route),
+one flow session"). Since ``5bb8dc8`` (ECO stage) and ``9cfa3f4`` (clock tree and global route),
 every mode is timed and repaired in a session that reads only its own SDC, and the databases pass
 from one session to the next as files.
 
 The figures below come from the tile and top databases of top-r6 (``make signoff`` at ``cde6c67``),
-copied into a scratch build folder and run on 4 threads. The runs used ``9efa57b`` and ``b9282d5``,
-which differ from the two commits above only in a comment. Unless a line says otherwise, setup is at
-SS and hold at FF, on the parasitics that the stage itself uses.
+copied into a scratch build folder and run on 4 threads with the scripts of those two commits. Unless
+a line says otherwise, setup is at SS and hold at FF, on the parasitics that the stage itself uses.
 
 The leak on the tile
 ====================
@@ -113,7 +112,7 @@ On the routed tile, the stage passed ``10_droute.odb`` on byte for byte in 59 s:
 
    * - Line of ``11_eco.txt``
      - One session (``cde6c67``)
-     - A session per mode (``0794751``)
+     - A session per mode (``5bb8dc8``)
    * - ``eco r0 func``
      - setup +39.9 ps, hold +7.9 ps
      - setup +39.9 ps, hold +7.9 ps
@@ -153,7 +152,7 @@ OpenSTA passes no clock through such a gate (sign-off times them).
 Repair round on the tile
 ------------------------
 
-The forced round of ``runs/top-route.rst`` was run again with ``0794751`` on the tile's routed
+The forced round of ``runs/top-route.rst`` was run again with ``5bb8dc8`` on the tile's routed
 database, with scratch copies of both SDCs at 75 ps setup and 18 ps hold uncertainty. It took 27
 minutes.
 
@@ -252,14 +251,14 @@ then runs ``flow/hold_shift.tcl`` and ``flow/cts_legalize.tcl``. The global-rout
 ``flow/hold_shift.tcl`` and ``flow/groute_legalize.tcl``, which legalizes, routes globally and repairs
 slew on the routed estimate. The shift session reports ``timing STAGE_shift_before_repair`` and
 ``timing STAGE_shift`` into the stage's log. The tile was run again from ``7_place.odb`` to
-``final.odb`` with ``5e8d4ba``, and the ECO stage passed its routed database on unchanged:
+``final.odb`` with ``9cfa3f4``, and the ECO stage passed its routed database on unchanged:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - top-r6's tile (one session)
-     - ``5e8d4ba``
+     - ``9cfa3f4``
    * - 8_cts hold buffers, functional
      - 2,403
      - 2,403
@@ -298,7 +297,7 @@ which may explain the 0.2 ps of hold.
 What was not run
 ================
 
-- The top's tree and global-route stages with ``5e8d4ba``. The leak there is the one that counts,
+- The top's tree and global-route stages with ``9cfa3f4``. The leak there is the one that counts,
   and the shift mode's hold repair will now see the scan inputs' hold paths, so the top's hold buffer
   count may change.
 - A repair round on the top. Each repair session routes the design globally once, so a round now

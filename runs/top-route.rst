@@ -240,7 +240,7 @@ the clock uncertainty raised to 75 ps for setup and 18 ps for hold, 3 threads):
   endpoint (-5.1 ps before) and hold +1.2 ps (-2.1 ps before), in about 30 minutes on 3 threads.
 
 Because the cleanup writes the database from another session, the stage allowed one round only. Since
-``0794751`` every round starts from the database that the one before it wrote, and more rounds are
+``5bb8dc8`` every round starts from the database that the one before it wrote, and more rounds are
 allowed (``runs/ecos.rst``).
 
 The top does not run a repair round yet (``eco_rounds 0``): a round goes through the router's whole
@@ -529,7 +529,7 @@ clock slew and 222 slew misses at SS (``signoff/pending``). The next run takes, 
 - the tree of c12 (``runs/top-clock.rst``), already merged, for the port skew, the SRAM arrivals and
   the slews at the tree,
 - each mode in a session of its own in the tree and global-route stages, so that the shift mode's
-  hold repair sees the scan inputs (in the flow since ``5e8d4ba``, ``runs/ecos.rst``),
+  hold repair sees the scan inputs (in the flow since ``9cfa3f4``, ``runs/ecos.rst``),
 - the ECO's repair round on the top (``eco_rounds 1``), which now routes clean on the tile's test;
   on the top it routes the design once more, about an hour at this machine's pace,
 - chains stitched along the clock branches, since 5,090 of the 5,816 endpoints near the hold margin
