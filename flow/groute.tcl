@@ -2,7 +2,15 @@
 
 source flow/open.tcl
 source flow/session.tcl
-read_db $out/8_cts.odb
+
+# split the clock leaves that are slow on the routed estimate, in a session of their own
+# The estimator stopped with EST-0104 on the first repair after the split in the same session.
+if {$route_leaf_slew_ps ne ""} {
+  session 9_groute_leaves flow/groute_leaves.tcl
+  read_db $out/9_groute_leaves.odb
+} else {
+  read_db $out/8_cts.odb
+}
 set ::clock_tree_built 1
 read_sdc $sdc_func
 source $rc_file
@@ -41,4 +49,4 @@ write_db $out/9_groute_func.odb
 session 9_groute_shift flow/hold_shift.tcl STAGE=9_groute HOLD_PARASITICS=$route_hold_parasitics \
   HOLD_PORT_MARGIN_PS=$port_hold_margin_ps HOLD_DB=$out/9_groute_func.odb HOLD_OUT=$out/9_groute_shift.odb
 session 9_groute_legalize flow/groute_legalize.tcl
-file delete $out/9_groute_func.odb $out/9_groute_shift.odb
+file delete $out/9_groute_leaves.odb $out/9_groute_func.odb $out/9_groute_shift.odb

@@ -90,6 +90,9 @@ set trunk_tolerance_ps 12
 # edge, so it is nearly as slow at TT as at SS (an SRAM pin: 164 ps at SS, 143 ps at TT), and the limit
 # of 60 ps at TT leaves little room here.
 set clock_leaf_slew_ps 55
+# After the first global route they are split again above this edge at SS on the routed estimate, which
+# leaves about 10 ps of the limit for extraction.
+set route_leaf_slew_ps 50
 set trunk_other_clocks {clk_reg}
 set setup_margin_ps 10
 set hold_margin_ps 10

@@ -62,6 +62,8 @@ set cts_detached_macros {}
 set cts_trunk_macros {}
 set setup_margin_ps 10
 set hold_margin_ps 10
+# no leaf split at global route, because the tile's clock pins stay under 60 ps at TT after extraction
+set route_leaf_slew_ps {}
 
 # eco
 set eco_rounds 1
