@@ -409,3 +409,58 @@ the balance does.
 
 Not run: a detailed route of any of these trees, the sign-off clocks check and the project's clock
 tree check on a routed database, and the shift mode's figures beyond the flow's own repair.
+
+Clock leaves split again at global route (top-r7 placement)
+============================================================
+
+top-r7 routed the tree of c12 (``runs/top-route.rst``). On its ``9_groute.odb``, timed at TT on the
+global route, 81 register clock pins were still over 60 ps. All but one lay on the leaves of the
+output buffer's row gates (``clknet_2_1_0_u_llr_output.g_row[52].row_clk``, 9 pins, 15 loads on a
+BUFx12), which read under 55 ps on the tree's estimate. The SRAM clock pins read 21 to 23 ps.
+
+The global-route stage now starts with a session of its own (``flow/groute_leaves.tcl``) that routes
+the tree's database globally and splits every leaf whose slowest register edge passes
+``route_leaf_slew_ps`` (50 ps at SS) on that route, with the same split as the tree stage
+(``scripts/clock_leaves.tcl``), then legalizes and routes again, up to three times. The margin of
+10 ps below the limit is left for extraction. In the same session as the repairs, the estimator
+stopped with EST-0104 on the first ``repair_design`` after a split. The tile does no second split,
+since its clock pins stay under 60 ps at TT after extraction (tile-r3).
+
+Moving the split out of ``scripts/clock_balance.tcl`` left the top's tree unchanged: ``8_cts.odb``
+rebuilt from top-r7's placement was identical byte for byte. The stage was then run from top-r7's
+placement with the flow of ``bae8c9e`` (which also has the shift mode in a session of its own,
+``runs/ecos.rst``), on 3 threads, with top-r7's tile views. Figures at TT are read with all clock
+pins on the global route of ``9_groute.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-r7 (``f0c9b11``)
+     - ``bae8c9e``
+   * - Leaves split at global route
+     - none
+     - 168, 7 and 5 over three passes
+   * - Register clock pins over 60 ps at TT
+     - 81 (up to 89 ps at the LLR row leaves)
+     - 1 (``clknet_1_1_0_clock_registers_2_net``)
+   * - Before repair: setup (TNS), hold (TNS)
+     - -136.5 ps (-25.8 ns), -32.6 ps (-7.42 ns)
+     - -105.9 ps (-35.0 ns), -29.5 ps (-1.45 ns)
+   * - Shift mode, hold before and after its repair
+     - not seen alone
+     - +5.4 ps, +10.0 ps
+   * - After repair: setup (TNS), hold (TNS)
+     - masked by the modes' leak, -30.4 ps (-0.30 ns)
+     - -31.7 ps (-0.33 ns), -23.7 ps (-2.66 ns)
+   * - Hold buffers at global route
+     - 170
+     - 853 and 1
+
+The tree stage of ``bae8c9e`` on the same placement gave setup +3.3 ps and hold +5.6 ps after
+repair, and its shift session found and repaired one hold miss of -18.4 ps that the functional
+session had not seen.
+
+Not run: a detailed route of this global route, and the sign-off clocks check on it. The hold at
+global route is repaired on placement parasitics at the top, and the split leaves move the arrivals
+that it was repaired for, which may explain the larger hold TNS.
