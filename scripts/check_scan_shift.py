@@ -16,7 +16,7 @@ NAME = "scan_shift"
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 LIBERTY_GROUPS = ["AO", "INVBUF", "OA", "SIMPLE", "SEQ"]
 VTS = ["LVT", "RVT", "SLVT"]
-CLOCK_GATE_MODEL = "tb/models/ICGx1_ASAP7_75t_L.v"
+CLOCK_GATE_MODELS = ["tb/models/ICGx1_ASAP7_75t_L.v", "tb/models/ICG_sizes_ASAP7_75t_L.v"]
 MACRO_MODELS = ["tb/models/fakeram_256x64.v"]
 SHIFT_PERIOD_NS = 10
 
@@ -138,7 +138,7 @@ def latest_stage(folder):
 
 odb = args.odb or latest_stage(design)
 chain_file = args.chains or f"build/{design}/{design}.chains"
-for path in [odb, CLOCK_GATE_MODEL]:
+for path in [odb] + CLOCK_GATE_MODELS:
     if not os.path.isfile(path):
         fail(f"missing {path}")
 chains = read_chains(chain_file)
@@ -305,7 +305,7 @@ endmodule
 """)
 
 # compile and run
-sources = [f"{out}/scan_shift_tb.v", cells, CLOCK_GATE_MODEL] + netlists
+sources = [f"{out}/scan_shift_tb.v", cells] + CLOCK_GATE_MODELS + netlists
 if design == "samosa_det":
     sources += MACRO_MODELS
 # Icarus takes about half a minute for the tile's 20,000 cells, so the top's 380,000 go to Verilator,
