@@ -175,6 +175,15 @@ are placed instances without taps and fill. tile-r3 was built again from a clean
      - none
      - 0 router violations
      - 12,392 hold buffers at the tree, 251 at global route
+   * - top-r7
+     - as top-r6, the tree of c12, and an ECO round with a session per mode (``80272e4``)
+     - GDS, sign-off of the top and own checks (ECO round 44 min)
+     - -37.3 (sign-off, SS)
+     - -1.11
+     - passes at FF; -0.3 ps at SS (sign-off)
+     - none
+     - 0 router violations
+     - 9,890 hold buffers at the tree, 170 at global route, 1,394 in the ECO round
 
 The records:
 
@@ -182,7 +191,8 @@ The records:
 * ``top-placement.rst``: the top from top-p1 to top-p5, and what is still open.
 * ``tile-signoff.rst``: the tile's run tile-r3 and its whole sign-off run.
 * ``top-clock.rst``: the top's clock trunk, from the stock tree (c1) to the taps and balance of top-r3, the spread of
-  top-r4's gated branches and the balance of each branch (c6, scratch).
-* ``top-route.rst``: the top from synthesis to routing, runs top-r1 to top-r6, the post-route ECO's tests and the constraints of both modes in one session.
+  top-r4's gated branches, the balance of each branch (c6 to c12, scratch) and the clock leaves split at global route.
+* ``top-route.rst``: the top from synthesis to routing, runs top-r1 to top-r7, the post-route ECO's tests and the constraints of both modes in one session.
+* ``ecos.rst``: each timing mode in an OpenROAD session of its own, in the tree, global-route and ECO stages.
 * ``top-ir.rst``: the top's static IR drop, its cause and the power grid and feed points that followed.
 * ``own-checks.rst``: each of the project's own checks failing once on a bad input.

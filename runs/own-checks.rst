@@ -50,8 +50,9 @@ top-p3, its clock tree not yet, because no level has a tree).
      - FAIL in every case (625 and 1,188 unknown outputs in the first two)
    * - ``check_scan_shift.py``
      - one tile flop bypassed in a copy of the database; a missing, unreadable or short chain file;
-       a 5 s time limit
-     - FAIL in every case (1 of 4 chains, 24 wrong bits, in the first)
+       a 5 s time limit; top-r7, whose sized clock gates (ICGx2 to ICGx4) had no model yet
+     - FAIL in every case (1 of 4 chains, 24 wrong bits, in the first; Verilator's MODMISSING on
+       ``ICGx3_ASAP7_75t_L`` in the last)
    * - ``check_vt_share.py``
      - a third of the tile's LVT cells swapped to SLVT; a cell of unknown Vt; a missing database
      - FAIL (32.6% in the first)
@@ -83,3 +84,25 @@ worst from the leaf bank into tile 3's ``in_vector[78]`` scan input). ``check-to
 functional constraints bound by ``set_max_delay`` in place of an output delay. The check now relies on
 the unconstrained-endpoint test alone, and passes on top-r6's placement (``check_setup is clean``).
 
+
+top-r7 (``runs/top-route.rst``) ran them again on the same tile and its new top, with the clock tree
+check of ``72cf9e4``, which drives the tile's clock port from a BUFx12 as the trunk does. That puts the
+tile's mean register arrival at 186.3 ps at SS and 110.9 ps at FF, where the SDC's BUFx2 drive gave
+207.2 and 120.0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-r7
+   * - four-state reset run, scan shift of the tile, SLVT share, channels, ``check-top``
+     - pass
+   * - scan shift of the top
+     - failed first on the models (above); with the models of the sized gates, pass (50 chains)
+   * - clock tree
+     - FAIL: tiles -34.7 to +28.5 ps from the top's mean at SS (2 outside 30 ps, worst
+       ``g_tile[7]``), -25.4 to +23.3 ps at FF
+   * - flat timing
+     - FAIL: setup -41.9 ps at SS (163 endpoints, TNS -1.66 ns, ``u_issue_ctrl.bc_vector[158]``
+       into ``g_tile[15]``), hold -0.3 ps at SS on one endpoint; setup +146.7 ps and hold +0.7 ps
+       at FF

@@ -519,18 +519,123 @@ The slew repair after hold cut the misses on the global-route estimate, but not 
 (222 pins against 220), so the misses lie where the estimate and extraction differ. The tree of
 top-r6 is still top-r4's: the new balance of ``runs/top-clock.rst`` (c12) came in after this run.
 
+top-r7: the tree of c12 and the first ECO round
+===============================================
+
+top-r7 is the flow of ``f0c9b11`` (the tree of c12, ``runs/top-clock.rst``) up to the detailed route,
+then the ECO stage with a session per mode (``runs/ecos.rst``) and one repair round, in a clone with
+top-r6's build, on 10 threads. The tile's tree stage ran again and wrote the same database, so the
+tile and its views are top-r6's. The ECO stage that made the figures below is the one of
+``80272e4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures
+   * - Clock tree
+     - 9 min
+     - 9,890 hold buffers (top-r6: 12,392); hold +5.6 ps after repair
+   * - Global route
+     - 10 min
+     - hold -30.4 ps (TNS -0.30 ns); 156 and 82 slew buffers, 170 hold buffers
+   * - Detailed route
+     - 1 h 45 min
+     - 28,974, 3,471, 1,473, 23, 8, 8 and then 1 violation until 0 after pass 13
+   * - ECO round
+     - 44 min
+     - 1,428 new cells, 1,760 nets changed; router 12,492, 464, 259, 0
+   * - Fill, extraction, GDS
+     - 10 min
+     -
+
+The ECO stage first failed twice, and each fault was fixed before the round that counts:
+
+- The routing session routed globally before legalization, and 13 hold buffers of the repair over
+  the tiles' obstructions left global routing congested (GRT-0116). It now legalizes first
+  (``0aa486d``).
+- With the stock setup repair, the round read -2.0 ps at the repair and -93.0 ps after routing
+  (TNS -5.08 ns), worse than before it. A clone placed by the repair put
+  ``u_reduction.choice_select[1][3]_reg/QN`` on a 12.6 fF net with a 166 ps edge. The setup repair
+  of a round now only sizes, swaps threshold voltage and swaps pins (``80272e4``).
+
+The round, on the flow's extraction (``11_eco.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Before (r0)
+     - After (r1)
+   * - func, setup
+     - -44.2 ps (TNS -0.42 ns)
+     - -8.6 ps (TNS -0.07 ns), ``u_vec_input.vector[124]_reg/D``
+   * - func, hold
+     - -44.4 ps (TNS -14.1 ns)
+     - -4.9 ps (TNS -0.11 ns), ``u_vec_input.vector[96]_reg/D``
+   * - shift, hold
+     - -22.7 ps (TNS -0.50 ns)
+     - +3.7 ps
+   * - slew
+     - 200 pins
+     - 10 pins
+
+The functional session fixed 153 slew misses (122 cells resized, 34 buffers), resized 39 cells for
+setup (to +5.1 ps on its estimate) and added 1,391 hold buffers. The shift session added 3.
+
+Sign-off of the top on top-r7 (``signoff run signoff/samosa_det.toml -j 8 --record`` in the clone):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-r6
+     - top-r7
+   * - setup at SS
+     - -67.9 ps, 338 endpoints (TNS -6.08 ns)
+     - -37.3 ps, 113 endpoints (TNS -1.11 ns), ``vec_data`` inputs to ``u_vec_input.vector``
+   * - hold
+     - -43.4 ps at FF, 398 endpoints
+     - passes at FF and TT; -0.3 ps at SS on one scan input in ``u_reg_block``
+   * - port skew at SS
+     - 96.3 ps, 554 of 570 registers
+     - passes (limit 55.6 ps)
+   * - clock slew at TT
+     - 132.6 ps, 352 pins
+     - 82.0 ps, 32 pins (``u_llr_output.g_row[23]``)
+   * - slew at SS
+     - 222 pins, worst 0.442 ns
+     - 10 pins, worst 0.366 ns (``place23855/Y``)
+   * - routing, IR, DRC, LVS and the logic checks
+     - pass
+     - pass (IR 1.47% VDD, 1.27% VSS)
+
+The run ended ``SIGNOFF FAIL samosa_det: 24 passed; failed: levels; open: slack, clocks, electrical``.
+The levels check failed because the clone had run no sign-off of the tile itself, which ``make
+signoff`` does first (see below). Power read 45.3 mW against top-r6's 118.7 mW. The whole difference
+lies in the macros' figure (32.4 against 106.3 mW), with the cells' internal, switching and leakage
+power within 2%; its cause was not read out.
+
+The setup miss that is left is the vector inputs. Their path from ``vec_data[124]`` holds nine hold
+buffers (about 300 ps at SS) ahead of the register, inside a budget of 389 ps. Sign-off counts the
+port delay from ``u_reduction.choice_one[41]_reg/CLK`` (647 ps), while the flow's own timing of the
+same path read -8.6 ps, so the flow's reference for the port delays differs from sign-off's by about
+29 ps. The ECO's sessions read the SDC before the SPEF, so ``at_mean_arrival`` picks its reference
+on unannotated wires, which is the likely cause; it is not yet confirmed.
+
 What is open
 ============
 
-top-r6 routes clean and passes routing, IR and the logic checks, so the top's open items are timing
-and the clock: setup -67.9 ps in the reduction, hold on scan SI paths (-43.4 ps at FF), port skew,
-clock slew and 222 slew misses at SS (``signoff/pending``). The next run takes, in this order:
+top-r7 routes clean, and its ECO round took hold from -43.4 ps (top-r6, FF) to a pass at FF and TT,
+setup from -67.9 to -37.3 ps and the slew misses from 222 to 10. What is left, in the order of the
+next run:
 
-- the tree of c12 (``runs/top-clock.rst``), already merged, for the port skew, the SRAM arrivals and
-  the slews at the tree,
-- each mode in a session of its own in the tree and global-route stages, so that the shift mode's
-  hold repair sees the scan inputs (in the flow since ``9cfa3f4``, ``runs/ecos.rst``),
-- the ECO's repair round on the top (``eco_rounds 1``), which now routes clean on the tile's test;
-  on the top it routes the design once more, about an hour at this machine's pace,
-- chains stitched along the clock branches, since 5,090 of the 5,816 endpoints near the hold margin
-  after the tree are scan inputs between registers on different branches.
+- the tree and global-route stages of ``bae8c9e``: a session per mode, and the clock leaves split
+  on the routed estimate, which took the clock pins over 60 ps at TT from 81 to 1 on that estimate,
+- the port delays' reference in the ECO's sessions, read before the SPEF (the vector inputs read
+  -8.6 ps in the flow and -37.3 ps at sign-off), and a second ECO round,
+- the tiles' arrivals at SS (two tiles 30 to 35 ps early in the own check), which flat timing shows
+  as a setup miss into tile 15,
+- chains stitched along the clock branches, since most of the tree's hold buffers are scan inputs
+  between registers on different branches.

@@ -7,19 +7,20 @@ LDPC decoder. It is hardened on ASAP7 as two levels: the path tile `ssfe_tile`, 
 placed 16 times, and the top `samosa_det`, which holds the spine logic, eight 256x64 SRAMs for the
 R factors and the tiles.
 
-![Top after detailed route, run top-r6: SRAMs at the west end, two mirrored rows of eight tiles, spine logic between them](runs/samosa_det_routed_r6.png)
+![Top after detailed route and its ECO round, run top-r7: SRAMs at the west end, two mirrored rows of eight tiles, spine logic between them](runs/samosa_det_routed_r7.png)
 
-**Status: not signed off.** One `make signoff` from a clean checkout (run top-r6) rebuilt both
-levels to GDS and ran sign-off, the own checks and the hand-off in 3 h 31 min on 10 threads. The
-tile passes (`SIGNOFF PASS ssfe_tile`, the same figures as tile-r3). The top ends `SIGNOFF FAIL`:
-routing (0 violations), static IR drop (1.29% VDD, 1.27% VSS against 2%), equivalence, RTL match,
-structure, crossings, constraints, DRC, LVS, gate-level simulation and power pass, and setup
-(-67.9 ps at SS), hold (-43.4 ps at FF, on scan paths), port skew, clock slew and 222 slew misses
-stay open in `signoff/pending`, where each stands with its figure. (Routing and IR failed that run
-only on their pending rows, which are now removed, and the record check on the scan ports' new
-exceptions, since recorded.) Of the own checks, the four-state run, scan shift, SLVT share and
-channels pass, and the clock tree, flat timing and the top's placed-flow check fail (the last one
-in the check itself, since corrected).
+**Status: not signed off.** The last `make signoff` from a clean checkout (run top-r6, commit
+`cde6c67`, 3 h 31 min on 10 threads) rebuilt both levels to GDS and ran sign-off, the own checks and
+the hand-off. The tile passes (`SIGNOFF PASS ssfe_tile`, the same figures as tile-r3). The top was
+then routed again with a new clock balance and taken through the ECO stage's first repair round
+(run top-r7, on top-r6's tile). Its sign-off passes routing, static IR drop (1.47% VDD, 1.27% VSS
+against 2%), port skew, equivalence, RTL match, structure, crossings, constraints, LVS, gate-level
+simulation and power. Setup (-37.3 ps at SS, on the vector input ports), one hold endpoint (-0.3 ps at
+SS), clock slew (82.0 ps at TT on 32 pins) and 10 slew misses stay open in `signoff/pending`, where
+each stands with its figure. Of the own checks, the four-state run, scan shift, SLVT share, channels
+and the placed-flow checks pass, and the clock tree and flat timing fail. The flow at the head of the
+repository goes further than top-r7 in its tree and global-route stages (a session per mode, clock
+leaves split at global route), which no routed run has used yet.
 
 **RTL freeze.** The RTL is frozen at commit `3684808`. The outlines derived from it are a tile of
 81.648 x 51.840 um (core at 58% of the synthesized scan cells, 1.6:1) and a top of
@@ -30,26 +31,26 @@ in the check itself, since corrected).
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Core clock 1.111 ns, setup at SS | tile +40.0 ps (sign-off); top -67.9 ps (sign-off, 338 endpoints, TNS -6.08 ns) | tile-r3, top-r6 |
-| Hold at FF, 8 ps uncertainty | tile +7.9 ps (sign-off); top -43.4 ps (sign-off, 398 endpoints, scan SI paths) | tile-r3, top-r6 |
+| Core clock 1.111 ns, setup at SS | tile +40.0 ps (sign-off); top -37.3 ps (sign-off, 113 endpoints, TNS -1.11 ns, vector inputs) | tile-r3, top-r7 |
+| Hold at FF, 8 ps uncertainty | tile +7.9 ps (sign-off); top passes at FF and TT, -0.3 ps at SS on one scan input (sign-off) | tile-r3, top-r7 |
 | Register-port clock 5 ns, asynchronous | crossings pass at both levels; register-port port skew 1.9 ps | tile-r3, top-r6 |
-| Port budgets: vector 722 ps, R 500 ps, LLR 444 ps, register port 2 ns | output paths met (vec_ready +77.6 ps at SS); port registers 96.3 ps from the mean at SS against 55.6 ps | top-r6 |
+| Port budgets: vector 722 ps, R 500 ps, LLR 444 ps, register port 2 ns | port skew passes (within 55.6 ps at SS); vector inputs miss setup by up to 37.3 ps | top-r7 |
 | One vector per 8 cycles | 8.00 cycles per vector | bench, test=workload |
 | Last LLR within 56 cycles | 54 cycles, worst vector | bench, test=workload |
 | Recursion of exactly 4 cycles | 4 cycles, by the tile's schedule | tile bench, all runs |
 | Tile utilization 58%, 1.6:1 | core sized at 58% of the synthesized scan cells, 1.59:1; 64.7% after the tree, hold buffers and repair (sign-off) | tile-r3 |
 | Top channels at most 10 um | 9.632 um (SRAM), 4.32 um (between tiles) | top-p4, `check-channels` |
 | SLVT at most 25% of cells per level | 0% at both levels | tile-p3, top-p4, `check-vt` |
-| Static IR drop 3% (top 2%, tile 1%) | tile 0.31%, fed at its M6 pins; top 1.29% VDD, 1.27% VSS, fed over 20 um bump pads | tile-r3, top-r6 |
-| Tile clock | insertion 207.2 ps at SS, skew 17.7 ps, port skew 9.0 ps | tile-r3 |
-| Top clock | insertion 615.4 ps at SS, skew 431.8 ps; tiles' registers +1.6 to +76.2 ps from the mean (own check, limit 30 ps); clock slew 132.6 ps at TT against 60 | top-r6 |
+| Static IR drop 3% (top 2%, tile 1%) | tile 0.31%, fed at its M6 pins; top 1.47% VDD, 1.27% VSS, fed over 20 um bump pads | tile-r3, top-r7 |
+| Tile clock | insertion 186.3 ps at SS with the trunk's BUFx12 drive (own check); skew 17.7 ps, port skew 9.0 ps (sign-off) | top-r7, tile-r3 |
+| Top clock | insertion 610.1 ps at SS; tiles' registers -34.7 to +28.5 ps from the mean (own check, limit 30 ps); clock slew 82.0 ps at TT on 32 pins against 60 | top-r7 |
 | About 338,000 cells placed | 342,415 (16 x 17,903 + 55,967) | tile-p3, top-p4 |
 | Bit-exact against the reference model | all 12 top and 5 tile runs pass | bench |
 | Coverage, lines and branches | tile 100% and 100%; top 100% and 99.6% | `make ci` |
 
 The tile figures come from the flow of commit `934341d` (reruns with the flows of `7fa3b6a` and
-`cde6c67` gave the same sign-off figures), the top's from `make signoff` at `cde6c67` (run top-r6),
-on the RTL of `3684808`.
+`cde6c67` gave the same sign-off figures). The top's come from run top-r7: the flow of `f0c9b11` to
+the detailed route and the ECO stage of `80272e4`, on top-r6's tile. All are on the RTL of `3684808`.
 
 The runs are described in `runs/README.rst`.
 
@@ -102,22 +103,20 @@ thread count.
 
 ## Known open items
 
-- The top misses setup by 67.9 ps and hold by 43.4 ps after extraction (top-r6, sign-off). The ECO
-  stage does not repair the top yet (`eco_rounds 0` in `flow/samosa_det.tcl`). Its repair round now
-  routes clean on a test copy of the tile (`runs/top-route.rst`), and on the top it would route the
-  design once more, about an hour.
-- The tree and global-route stages repair both modes in one session, and the modes' constraints
-  leak into each other there: the shift mode's hold repair does not see the scan inputs, and those
-  stages' own setup reports show about -6.7 ns at the scan outputs. Sign-off reads each mode alone
-  and is not affected (`runs/top-route.rst`, Both modes in one flow session).
-- The clock tree of top-r6 misses port skew (96.3 ps at SS against 55.6 ps) and clock slew
-  (132.6 ps at TT against 60 ps), and its hold repair adds 12,392 buffers. A new balance of every
-  branch (`runs/top-clock.rst`, c12), merged after top-r6 and not yet routed, held the port
-  registers within 15.2 ps and the slews under 60 ps at the tree, and cut the hold buffers to 9,894.
-  Most of the rest are scan inputs between registers on different branches.
-- The clock tree check times the tile with its SDC's BUFx2 clock driver, which reads the tile's
-  registers about 16 ps later than the trunk's BUFx12 drive does. Flat timing is the measure of
-  record.
+- The top misses setup by 37.3 ps on the vector input ports after its ECO round (top-r7, sign-off).
+  Those paths carry about 300 ps of hold buffers, and the flow's own timing read them 29 ps better
+  than sign-off, likely because the ECO's sessions pick the port delays' reference register before
+  the SPEF is read (`runs/top-route.rst`, top-r7). One scan input misses hold by 0.3 ps at SS.
+- Clock slew is 82.0 ps at TT on 32 register clock pins of the LLR output rows, against 60 ps. The
+  global-route stage now splits the leaves that are slow on the routed estimate, which on top-r7's
+  placement took the pins over 60 ps on that estimate from 81 to 1 (`runs/top-clock.rst`); no routed
+  run has that stage yet.
+- 10 pins miss the slew limit at SS after the ECO round (222 on top-r6).
+- Two tiles sit 30 to 35 ps early against the top's mean at SS (own clock tree check), and flat
+  timing misses setup by 41.9 ps into tile 15.
+- Each mode now has an OpenROAD session of its own in the tree, global-route and ECO stages
+  (`runs/ecos.rst`). The tree and global-route stages of that flow have been run on the top only to
+  global route.
 - The top's hold repair at global route runs on placement parasitics, because on global-route
   parasitics it did not end within 40 minutes (2,235 endpoints).
 - One control mutant survives at the top: the tile's leaf register enable held open, which changes
