@@ -173,16 +173,29 @@ build/samosa_det/views/samosa_det.lef: build/samosa_det/views/samosa_det_ss.lib
 .PRECIOUS: build/samosa_det/views_%.sum
 top-views: $(TOP_VIEWS)
 
+# hand-off constraints of each level, mode and corner, in plain SDC from the routed database
+define handoff_sdc
+build/$(1)/handoff/$(1)_$(2)_$(3).sdc: build/$(1)/final.odb flow/handoff_sdc.tcl \
+  constraints/$(1).sdc constraints/$(1)_shift.sdc $$(SESSION) $$($(1)_VIEWS)
+	DESIGN=$(1) OUT=build/$(1) MODE=$(2) CORNERS=$(3) $$(OPENROAD) flow/handoff_sdc.tcl 2>&1 \
+	  | tee build/$(1)/logs/handoff_$(2)_$(3).log | $$(PROGRESS)
+HANDOFF_SDC += build/$(1)/handoff/$(1)_$(2)_$(3).sdc
+endef
+$(foreach level,ssfe_tile samosa_det,$(foreach mode,func shift,$(foreach corner,ss tt ff,\
+  $(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
+handoff-sdc: $(HANDOFF_SDC)
+.PHONY: handoff-sdc
+
 # hand-off views of both levels in one folder each
 HANDOFF := build/handoff
-handoff: tile-views top-views build/ssfe_tile/final.gds build/samosa_det/final.gds
+handoff: tile-views top-views handoff-sdc build/ssfe_tile/final.gds build/samosa_det/final.gds
 	for level in ssfe_tile samosa_det; do \
 	  mkdir -p $(HANDOFF)/$$level && \
 	  cp build/$$level/final.gds $(HANDOFF)/$$level/$$level.gds && \
 	  cp build/$$level/final.v $(HANDOFF)/$$level/$$level.v && \
 	  cp build/$$level/final.spef $(HANDOFF)/$$level/$$level.spef && \
 	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/ && \
-	  cp constraints/$$level.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/ && \
+	  cp build/$$level/handoff/$${level}_*.sdc $(HANDOFF)/$$level/ && \
 	  cp build/$$level/$$level.pins build/$$level/$$level.chains $(HANDOFF)/$$level/ || exit 1; \
 	done
 	ls -l $(HANDOFF)/*
@@ -203,7 +216,8 @@ check-clock-tree: $(TILE_DB) $(TOP_DB)
 	  --tile-spef build/ssfe_tile/final.spef --top-spef build/samosa_det/final.spef
 check-channels: $(TOP_DB)
 	ODB=$< $(OPENROAD) -threads 1 scripts/check_channels.tcl
-check-flat-timing: $(TILE_DB) $(TOP_DB)
+check-flat-timing: $(TILE_DB) $(TOP_DB) build/samosa_det/handoff/samosa_det_func_ss.sdc \
+  build/samosa_det/handoff/samosa_det_func_ff.sdc
 	python3 scripts/check_flat_timing.py
 OWN_CHECKS := check-four-state check-scan-tile check-scan-top check-vt check-clock-tree check-channels check-flat-timing \
   ci-tile check-top

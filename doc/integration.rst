@@ -31,8 +31,12 @@ Hand-off views
      - final netlist, with fill and tap cells left out
    * - ``LEVEL.spef``
      - parasitics of the routed database (OpenRCX, the kit's single rule set)
-   * - ``LEVEL.sdc``, ``LEVEL_shift.sdc``
-     - constraints of modes ``func`` and ``shift``
+   * - ``LEVEL_MODE_CORNER.sdc``
+     - constraints of modes ``func`` and ``shift`` at SS, TT and FF, in plain SDC, written from the
+       routed database. Each port delay counts from the clock pin of the register whose arrival
+       lies nearest the level's mean register arrival at that corner (``-reference_pin``), so the
+       port budgets follow the level's own clock tree. The SRAM's derate is the corner's own.
+       The project's flat timing check reads the top's functional files.
    * - ``LEVEL.pins``
      - pin order, written by the pin scripts
    * - ``LEVEL.chains``

@@ -106,3 +106,10 @@ tile's mean register arrival at 186.3 ps at SS and 110.9 ps at FF, where the SDC
      - FAIL: setup -41.9 ps at SS (163 endpoints, TNS -1.66 ns, ``u_issue_ctrl.bc_vector[158]``
        into ``g_tile[15]``), hold -0.3 ps at SS on one endpoint; setup +146.7 ps and hold +0.7 ps
        at FF
+
+Flat timing now reads the top's hand-off constraints (``samosa_det_func_CORNER.sdc``, plain SDC written
+from the routed top by ``flow/handoff_sdc.tcl``) in place of the committed SDC. On top-r7 it gave
+the same worst slacks (setup -41.9 ps and hold -0.3 ps at SS, setup +150.6 ps and hold +0.7 ps at FF)
+with 123 failing setup endpoints (TNS -1.24 ns) against 163 (TNS -1.66 ns). The hand-off files fix
+each port delay's reference register as the routed top with the tile's views chose it, where the
+committed SDC chose it again on the flat design.

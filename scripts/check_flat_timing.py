@@ -60,9 +60,11 @@ def run_corner(corner, args, vts, copies):
     folder = os.path.join(args.out, corner)
     os.makedirs(folder, exist_ok=True)
     log = os.path.join(folder, "sta.log")
-    # Drop SIGNOFF_ROLE, because the SDC would take the SRAM derate from it instead of the session's corner.
-    environment = {key: value for key, value in os.environ.items() if key != "SIGNOFF_ROLE"}
-    environment.update(CORNER=corner, OUT=folder, VTS=" ".join(sorted(vts)), PATHS=str(args.paths),
+    environment = dict(os.environ)
+    sdc = args.top_sdc.replace("CORNER", corner)
+    if not os.path.isfile(sdc):
+        fail(f"missing {sdc}")
+    environment.update(CORNER=corner, OUT=folder, VTS=" ".join(sorted(vts)), PATHS=str(args.paths), SDC=sdc,
                        TOP_NETLIST=args.top_netlist, TOP_SPEF=args.top_spef,
                        TILE_NETLIST=args.tile_netlist, TILE_SPEF=args.tile_spef)
     command = ["sta", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit", "scripts/flat_timing.tcl"]
@@ -199,6 +201,8 @@ parser.add_argument("--top-netlist", default=f"build/{TOP}/final.v")
 parser.add_argument("--top-spef", default=f"build/{TOP}/final.spef")
 parser.add_argument("--tile-netlist", default=f"build/{TILE}/final.v")
 parser.add_argument("--tile-spef", default=f"build/{TILE}/final.spef")
+parser.add_argument("--top-sdc", default=f"build/{TOP}/handoff/{TOP}_func_CORNER.sdc",
+                    help="the top's hand-off constraints, CORNER replaced by the session's corner")
 parser.add_argument("--corners", default="ss,ff", help="sessions to run, setup judged at ss and hold at ff")
 parser.add_argument("--setup-slack", type=float, default=0.0, help="least setup slack at ss, ps")
 parser.add_argument("--hold-slack", type=float, default=0.0, help="least hold slack at ff, ps")

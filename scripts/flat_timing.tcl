@@ -143,15 +143,12 @@ if {$loaded + $partial} {
 }
 say annotation $loaded $partial $dangling
 
-# apply the functional constraints with the clock tree in place
-# Read the SDC after the parasitics, because its port budgets measure the mean clock arrival. It takes
-# the SRAM's slow-corner derate from the global variable corner.
-step "reading constraints $sdc_func"
-set ::clock_tree_built 1
-read_sdc $sdc_func
+# apply the top's hand-off constraints of this corner, written in plain SDC from the routed top
+step "reading constraints $::env(SDC)"
+read_sdc $::env(SDC)
 
 # propagate any clock that the SDC left ideal
-# The SDC's arrival measure has already propagated every clock. Setting one again makes sta redo the
+# The hand-off SDC propagates every clock already. Setting one again makes sta redo the
 # whole timing update, which takes minutes on the flat design.
 foreach clock [all_clocks] {
   if {![get_property $clock is_propagated]} {
