@@ -112,4 +112,5 @@ from the routed top by ``flow/handoff_sdc.tcl``) in place of the committed SDC. 
 the same worst slacks (setup -41.9 ps and hold -0.3 ps at SS, setup +150.6 ps and hold +0.7 ps at FF)
 with 123 failing setup endpoints (TNS -1.24 ns) against 163 (TNS -1.66 ns). The hand-off files fix
 each port delay's reference register as the routed top with the tile's views chose it, where the
-committed SDC chose it again on the flat design.
+committed SDC chose it again on the flat design. Given a hand-off SDC that does not exist, the check
+fails (``CHECK flat_timing FAIL missing /tmp/none_ss.sdc``).

@@ -613,7 +613,8 @@ Sign-off of the top on top-r7 (``signoff run signoff/samosa_det.toml -j 8 --reco
 
 The run ended ``SIGNOFF FAIL samosa_det: 24 passed; failed: levels; open: slack, clocks, electrical``.
 The levels check failed because the clone had run no sign-off of the tile itself, which ``make
-signoff`` does first (see below). Power read 45.3 mW against top-r6's 118.7 mW. The whole difference
+signoff`` does first. After a sign-off run of the tile in the clone (``SIGNOFF PASS ssfe_tile``), the
+levels check alone passed (``--only levels``). Power read 45.3 mW against top-r6's 118.7 mW. The whole difference
 lies in the macros' figure (32.4 against 106.3 mW), with the cells' internal, switching and leakage
 power within 2%; its cause was not read out.
 
