@@ -76,3 +76,9 @@ max = 8.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 56
+
+# outline at RTL freeze: sixteen tiles in two rows, channels no wider than 10 um
+# (749.088 x 197.640 um)
+[[goal]]
+figure = "die_area_um2"
+max = 148050

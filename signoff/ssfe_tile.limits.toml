@@ -27,3 +27,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: core at 58% utilization of the synthesized scan cells, 1.6:1
+# (81.648 x 51.840 um)
+[[goal]]
+figure = "die_area_um2"
+max = 4233
