@@ -47,7 +47,10 @@ if {[llength $trunk_clock_pins]} {
 }
 
 # Read the SDC again now that the tree exists, so that port delays count from the registers' mean arrival.
+# The parasitics come first, because the SDC picks the register nearest the mean when it is read, and
+# again after it, for the output loads that it sets.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc $sdc_func
 estimate_parasitics -placement
 report_clock_skew > $out/reports/8_cts_skew.rpt

@@ -6,12 +6,10 @@ set ::clock_tree_built 1
 source $rc_file
 set block [ord::get_db_block]
 
-# read the mode's own constraints alone
-set mode $::env(ECO_MODE)
-read_sdc [dict get [list func $sdc_func shift $sdc_shift] $mode]
-
-# Annotate every corner. Read the SPEF after the SDC, because a load set later is timed wrongly until it
-# is read again.
+# Annotate every corner. The SPEF is read once before the mode's constraints, because the port delays count
+# from the register clock pin nearest the mean arrival, which the constraints pick when they are read (on
+# top-r7 the pick without parasitics read the vec_data inputs 29 ps better than sign-off). It is read again
+# after them, because a load set later is timed wrongly until it is read again.
 proc annotate {} {
   global corners
   foreach view_corner $corners {
@@ -19,3 +17,8 @@ proc annotate {} {
     read_spef {*}$corner_flag $::env(ECO_SPEF)
   }
 }
+annotate
+
+# read the mode's own constraints alone
+set mode $::env(ECO_MODE)
+read_sdc [dict get [list func $sdc_func shift $sdc_shift] $mode]

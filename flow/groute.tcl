@@ -12,10 +12,15 @@ if {$route_leaf_slew_ps ne ""} {
   read_db $out/8_cts.odb
 }
 set ::clock_tree_built 1
-read_sdc $sdc_func
 source $rc_file
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
+
+# Estimate parasitics before the constraints, because the SDC picks the register clock pin nearest the
+# mean arrival when it is read, and the port delays count from it. Read without parasitics, the pick was
+# up to 29 ps off the extracted mean on top-r7.
+estimate_parasitics -placement
+read_sdc $sdc_func
 
 # route with a quarter of each layer held back for the detailed router
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_clock_routing_layer

@@ -3,9 +3,10 @@
 source flow/open.tcl
 read_db $out/8_cts.odb
 set ::clock_tree_built 1
-read_sdc $sdc_func
 source $rc_file
 set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+read_sdc $sdc_func
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_clock_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment

@@ -3,19 +3,21 @@
 source flow/open.tcl
 read_db $::env(HOLD_DB)
 set ::clock_tree_built 1
-read_sdc $sdc_shift
 source $rc_file
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_clock_routing_layer
 set_dont_use $dont_use_cells
 set stage $::env(STAGE)
 
-# estimate parasitics as the functional repair of the stage did
+# estimate parasitics as the functional repair of the stage did, before the constraints pick their
+# reference register
 set parasitics $::env(HOLD_PARASITICS)
 if {$parasitics eq "global_routing"} {
   set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
   global_route -congestion_report_file $out/reports/${stage}_shift_congestion.rpt
 }
+estimate_parasitics -$parasitics
+read_sdc $sdc_shift
 report_stage ${stage}_shift_before_repair $parasitics
 
 repair_timing -hold -hold_margin $hold_margin_ps

@@ -9,13 +9,20 @@ file mkdir $out/views
 rename set_driving_cell unused_set_driving_cell
 proc set_driving_cell {args} {}
 set ::clock_tree_built [expr {$::env(SOURCE) ne "7_place"}]
-read_sdc $sdc_func
 source $rc_file
-if {[file exists $out/$::env(SOURCE).spef]} {
-  read_spef $out/$::env(SOURCE).spef
-} else {
-  estimate_parasitics -placement
+
+# parasitics before and after the SDC, which picks its reference register on them when it is read
+proc annotate {} {
+  global out
+  if {[file exists $out/$::env(SOURCE).spef]} {
+    read_spef $out/$::env(SOURCE).spef
+  } else {
+    estimate_parasitics -placement
+  }
 }
+annotate
+read_sdc $sdc_func
+annotate
 
 # write the timing view of this corner
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/views/${design}_$corner.lib
