@@ -56,8 +56,10 @@ annotate
 
 # repair what the mode misses, setup in the functional mode only
 puts "eco repair $mode: $::env(ECO_FOUND)"
+# Repair slew with a margin, because the nets that the round changes are routed again. On top-r7 the 190
+# pins that a plain repair mended were back to 10, up to 14% over the limit, after the round's routing.
 if {"electrical" in $::env(ECO_FOUND)} {
-  repair_design
+  repair_design -slew_margin 15
 }
 # Repair setup by sizing, threshold voltage and pin swaps only. A clone or a new buffer is placed by
 # legalization and routed afresh, and on top-r7 a cloned buffer that read -2.0 ps at the repair put a
