@@ -225,11 +225,13 @@ own-checks: $(OWN_CHECKS)
 .PHONY: own-checks $(OWN_CHECKS)
 
 # whole sign-off of both levels from a clean checkout, then the own checks and the hand-off views
-# Every part runs even after a failing one, and the target fails if any part failed.
+# Every part runs even after a failing one, and the target fails if any part failed. A release run takes
+# SIGNOFF_FLAGS=--release, which allows no open item.
+SIGNOFF_FLAGS ?=
 signoff: tile-gds tile-views top-gds
 	status=0; \
-	$(SIGNOFF) run signoff/ssfe_tile.toml -j $(NUM_THREADS) || status=1; \
-	$(SIGNOFF) run signoff/samosa_det.toml -j $(NUM_THREADS) || status=1; \
+	$(SIGNOFF) run signoff/ssfe_tile.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/samosa_det.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks handoff || status=1; \
 	exit $$status
 .PHONY: signoff
