@@ -16,16 +16,16 @@ source $rc_file
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
 
-# Estimate parasitics before the constraints, because the SDC picks the register clock pin nearest the
-# mean arrival when it is read, and the port delays count from it. Read without parasitics, the pick was
-# up to 29 ps off the extracted mean on top-r7.
-estimate_parasitics -placement
-read_sdc $sdc_func
-
 # route with a quarter of each layer held back for the detailed router
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_clock_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 global_route -congestion_report_file $out/reports/9_congestion.rpt
+
+# Estimate parasitics before the constraints, because the SDC picks the register clock pin nearest the
+# mean arrival when it is read, and the port delays count from it. Read without parasitics, the pick was
+# up to 29 ps off the extracted mean on top-r7.
+estimate_parasitics -global_routing
+read_sdc $sdc_func
 report_stage 9_groute_before_repair global_routing
 
 # repair on the routed estimate, then hold in the functional mode

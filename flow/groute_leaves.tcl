@@ -5,8 +5,6 @@ read_db $out/8_cts.odb
 set ::clock_tree_built 1
 source $rc_file
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
-read_sdc $sdc_func
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_clock_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
@@ -16,6 +14,8 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route
 # output buffer rows that read under 55 ps at the tree reached 89 ps at TT on the routed estimate.
 source scripts/clock_leaves.tcl
 global_route
+estimate_parasitics -global_routing
+read_sdc $sdc_func
 for {set pass 0} {$pass < 3} {incr pass} {
   set split [split_leaves global_routing {^(clkbuf_|clock_leaf_)} clock_leaf_route_ $route_leaf_slew_ps]
   puts "groute: leaf pass $pass, $split leaves over $route_leaf_slew_ps ps split"

@@ -5,8 +5,6 @@ read_db $out/9_groute_shift.odb
 set ::clock_tree_built 1
 source $rc_file
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
-read_sdc $sdc_func
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_clock_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
@@ -18,7 +16,11 @@ global_connect
 global_route -congestion_report_file $out/reports/9_congestion.rpt
 
 # Repair slew once more on the routed estimate, because the hold buffers, sized on placement parasitics at
-# the top, leave pins over the limit (192 to 53 on a routed top's estimate, slack unchanged).
+# the top, leave pins over the limit (192 to 53 on a routed top's estimate, slack unchanged). The SDC
+# follows the estimate, for its reference register, and the estimate follows it again, for its loads. (A
+# placement estimate ahead of the legalization stopped repair_design with EST-0104.)
+estimate_parasitics -global_routing
+read_sdc $sdc_func
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
