@@ -620,28 +620,58 @@ and starts again.
 Scan and clock gating
 =====================
 
-Each tile has four scan chains of its own, cut by location into vertical strips of the core so that
-both ends of a chain lie near the pin edge (four chains of about 500 flops at the current size).
-The top joins the tile chains and its own flops into at most 48 chains (``scan_in[47:0]``,
-``scan_out[47:0]``), one clock domain per chain, with no chain longer than about 1,200 flops and
-none ending on a synchronizer's first stage. Chain 0 holds the 70 ``clk_reg`` flops, so its ports
-are timed against ``clk_reg``, and chains 1 to 47 hold ``clk`` flops. In mode ``shift``
-both clocks run at 10 ns. ``scan_en`` selects the shift path and drives the test enable of every
-clock gate. ``scan_mode`` bypasses the reset synchronizers, so that the reset pins reach the logic
-directly.
+In the RTL, ``scan_out`` is tied to 0 and ``scan_in`` is unread. The flow swaps every ``DFFHQNx``
+flop for the ``SDFHx`` flop of the same drive and Vt after the power grid, and stitches the chains
+by location after global placement with the project's own odb scripts, because the flow's scan
+insertion fails on this kit. The kit's scan flop has only an inverting output (QN), which drives the
+next flop's scan input, so every stage of a chain inverts the shifted bit.
 
-In the RTL, ``scan_out`` is tied to 0 and ``scan_in`` is unread. The flow swaps every flop for an
-``SDFHx*`` scan flop and stitches the chains by location with the project's own odb script,
-because the flow's scan insertion fails on this kit. The kit's scan flop has only an inverting
-output (QN), which drives the next flop's scan input, so every stage of a chain inverts the shifted
-bit.
+Each tile has four chains of its own. Its scan flops are sorted from west to east and cut into four
+vertical strips of equal count (500, 499, 499 and 499 of the current 1,997 flops). A chain runs
+south through the west half of its strip and back north through the east half, in bands of 1.08 um
+that alternate in direction, so that both of its ends lie near the pin edge.
+
+The top has exactly 48 chains (``scan_in[47:0]``, ``scan_out[47:0]``), each in one clock domain. A
+domain first gets one chain for every 1,200 flops, rounded up, and the largest domain takes the
+ports that are left. Chains are numbered from the smallest domain, so chain 0 holds the 70
+``clk_reg`` flops, and its ports are timed against ``clk_reg``. Chains 1 to 47 hold the ``clk`` domain. Within a domain, the top's own scan
+flops and the tiles' chains are taken from west to east and cut into consecutive slabs of nearly
+equal length. A tile chain counts as one item at its ``scan_in`` pin and is never split. Each chain
+crosses its slab from south to north, or from north to south on odd chains, and a chain that would
+end on the first stage of a synchronizer has its last two items swapped.
+
+.. list-table:: Top chains of run top-r7
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Flops each
+     - Tile chains each
+   * - 0
+     - ``clk_reg``
+     - 70
+     - none
+   * - 1 to 47
+     - ``clk``
+     - 50 to 1,001 (42,313 in all)
+     - 0 to 2 (64 in all)
+
+No lockup latch is used, because no chain crosses between the clocks. Neighbours in a ``clk`` chain
+often hang on different branches of the clock tree, and the hold repair buffers their scan inputs
+like any other short path. Such scan inputs are most of the hold endpoints after the tree.
+
+In mode ``shift`` both clocks run at 10 ns. ``scan_en`` selects the shift path and drives the test
+enable of every clock gate. ``scan_mode`` bypasses the reset synchronizers, so that the reset pins
+reach the logic directly.
 
 Clock gates (the ``clock_gate`` wrapper around ``ICGx1_ASAP7_75t_L``) stand on the R register sets
 (one per context and word), the leaf banks (a metric gate and a bits gate for each tile in each
 bank, because the metric registers sit by the reduction and the bit registers by their tile's
 pins) and their ranking registers, the output buffer rows,
 the tile contexts (a step gate and a metric gate each) and leaf register, and the PATH and
-LLR_FORMAT registers. Every gate is open while its domain's synchronized reset is
+LLR_FORMAT registers. The top's clock balance may swap a late gate for a larger one, up to
+``ICGx5_ASAP7_75t_L`` (100 swaps among the top's 150 gates in top-r7), while the tile's gates stay
+``ICGx1``. Every gate is open while its domain's synchronized reset is
 asserted, so that a synchronous reset reaches the gated flops. Valid bits,
 pointers and credit counters sit on ungated flops, so a stale valid bit can never survive a reset.
 
@@ -661,8 +691,12 @@ Floorplan
 The die is a long rectangle. A central spine runs from west to east, with the SRAM block at its west
 end and the output buffer at its east end. The tiles sit in two equal rows, north and south of the
 spine, with their pin edges facing it. The north row is the south row mirrored about the x axis.
-The floorplan scripts derive every size below from the synthesized tile, so the sizes follow the
-design. The figures are those of the current RTL at N = 16.
+The tile's outline is derived from its synthesized cells, and the top's from the tile outline, the
+SRAM's size and the fixed widths of the spine, the margins and the port strip. The figures are
+those of the current RTL at N = 16, as the floorplan of run top-r7 printed them::
+
+   outline: 16 tiles of 81.648 x 51.840 um, die 749.088 x 197.640 um, spine 89.64 um, tile channels 4.320 um
+   outline: SRAM columns at x 10.368 and 36.720, channel 9.632 um, tiles from x 63.072 after 9.632 um
 
 .. list-table::
    :header-rows: 1
@@ -677,7 +711,8 @@ design. The figures are those of the current RTL at N = 16.
    * - Spine
      - 89.64 um tall
    * - SRAM block
-     - two columns of four macros (16.72 x 42 um each) with a 9.632 um channel between them
+     - two columns of four macros (16.72 x 42 um each) with a 9.632 um channel between them and
+       2.16 um between stacked macros, 174.48 um tall
    * - Die
      - 749.088 x 197.640 um
 
@@ -695,29 +730,36 @@ width is 4,092 / 50.76 = 80.6 um, rounded to a multiple of 0.432 um (a common mu
 tracks), which gives 80.784 um. The outline adds 0.432 um on each side in x and 0.54 um in y. The
 plan's first estimate of 90 x 56 um assumed 2,900 um\ :sup:`2` of cells.
 
-The 486 signal pins sit on the long edge that faces the spine, alternating between M5 and M3 on
-their own layer's tracks and spread evenly over the edge less 1 um at each corner, about 0.16 um
-apart and 0.33 um apart on one layer. They follow the broadcast bus from bit 0 up:
+The tile's 486 pins (485 signals and ``clk``) sit on the long edge that faces the spine, which is
+the north edge in the tile's own orientation. They alternate between M5 and M3 on their own
+layer's tracks and are spread evenly over the edge less 1 um at each corner, about 0.164 um apart
+and 0.33 um apart on one layer. They follow the broadcast bus from bit 0 up:
 ``bc_valid``, ``bc_context``, ``bc_layer``, ``bc_column``, ``bc_recip``, ``bc_rsq``,
 ``bc_vector``, ``path_child``, ``leaf_valid``, ``leaf_metric``, ``leaf_bits``, ``rst_n``,
-``scan_en``, ``scan_in`` and ``scan_out``, with ``clk`` at the middle. The tile routes on M1 to
-M6.
+``scan_en``, ``scan_in`` and ``scan_out``, with ``clk`` at the middle (pin 242, x 40.764 um). The
+tile routes its signals on M2 to M6 and its clock on M4 to M6, and its abstract obstructs M1 to M6
+over the whole outline.
 
 Top outline
 -----------
 
 From west to east, the die holds a 0.432 um margin, a 9.936 um strip of port registers, the
-column of half 0 (mirrored, pins east), the 9.632 um SRAM channel, the column of half 1 (pins
-west), a 9.632 um channel to the tiles, the tile rows and a 2.592 um margin. Every channel is the
-largest multiple of 0.432 um within the 10 um limit, and the tile channels are 4.32 um. For a tile
-outline of W x H, the die is 63.072 + (N/2) W + (N/2 - 1) 4.32 + 2.592 um wide. From south to
+column of half 0 (mirrored, pins east), the SRAM channel, the column of half 1 (pins west), a
+channel to the tiles, the tile rows and a 2.592 um margin. The column of half 1 and the first tile
+column are each placed at the largest multiple of 0.432 um that keeps the channel west of them
+within the 10 um limit, which makes both channels 9.632 um. The tile channels are 4.32 um. For a
+tile outline of W x H, the die is 63.072 + (N/2) W + (N/2 - 1) 4.32 + 2.592 um wide. From south to
 north it holds a 2.16 um margin, the south row, the 89.64 um spine, the north row and another
 2.16 um margin, so it is 93.96 + 2H um tall.
 
 Macro m of half 0 and macro m of half 1 share row m of the SRAM block, because both take bits
-[64m+63 : 64m] of the R word. The block is 168 um tall, centred on the die height, and each macro
-lies on the 0.048 um M4 grid of its pins. About three hold buffers per SRAM input are placed on the
-spine side of the block.
+[64m+63 : 64m] of the R word. Stacked macros are 2.16 um apart, because the wire to each
+``read_data[0]`` pin broke M4 spacing to the obstruction of an abutted macro below it (run top-r4).
+The block is therefore 4 x 42 + 3 x 2.16 = 174.48 um tall. Its lowest row starts at y 11.568 um,
+which centres the block on the die height on the 0.048 um M4 grid of the macros' pins. The tap
+stage keeps a 2 um halo around every macro, and no standard cell lies within 2 um of an SRAM or a
+tile. The hold buffers on the SRAM inputs come from the flow's hold repair, which places them where
+it finds room.
 
 The spine height is set by the wires along it. West of the centre it carries about 1,550
 horizontal wires (400 broadcast, 540 leaf, 490 vector and R, 130 path) on M4 and M6. These layers
@@ -726,7 +768,8 @@ give 1/0.048 + 1/0.064 = 36.5 tracks per micron of height, or 34.6 once the M6 s
 89.64 um (166 double rows). The centre of the spine holds the issue controller, the leaf banks,
 the reduction and the register block.
 
-The top routes on M1 to M7 in the spine and on M7 alone over the tiles. M8 and M9 carry power.
+The top routes its signals on M2 to M7 and its clock on M4 to M7. Over the tiles only M7 is free,
+because the tile's abstract obstructs M1 to M6. M8 and M9 carry power.
 
 Top pins
 --------
@@ -738,27 +781,34 @@ Top pins
    * - Edge
      - Pins
    * - West
-     - on M4 and M6, 0.38 um apart, from south to north: ``rmat_data[127:0]``, the R and vector
-       control pins, ``vec_group``, ``vec_data`` and ``rmat_data[255:128]``, so that the vector
-       pins face the spine and each quarter of the R word faces its SRAM row
+     - on M4 and M6, about 0.39 um apart over the whole edge less the 2.16 um margins, from south to
+       north: ``rmat_data[127:0]``, the R and vector control pins, ``vec_group``, ``vec_data`` and
+       ``rmat_data[255:128]``. The vector pins (y 54.0 to 145.2 um) face the spine. The low half
+       of the R word lies beside SRAM row 0 and the high half beside row 3.
    * - East
-     - ``llr_valid``, ``llr_ready``, ``llr_last`` and ``llr_data``, 0.5 um apart, centred on the
-       spine
+     - ``llr_valid``, ``llr_ready``, ``llr_last`` and ``llr_data``, on M4 and M6, 0.5 um apart,
+       centred on the spine
    * - South
-     - ``clk`` on M5 at the middle of the channel between the two middle tiles of the south row.
-       The register port with its clock and reset lies west of it, and ``rst_n``
+     - ``clk`` on M5 at the middle of the channel between the two middle tiles of the south row
+       (x 404.796 um). The register port with its clock and reset lies west of it, and ``rst_n``
        and the scan ports east of it, on M7 and 0.5 um apart, because only M7 crosses the row.
 
-Port registers sit in the strip beside the west pins and at the east end of the spine.
+The pin positions of each run are in its pin order file (``build/LEVEL/LEVEL.pins``).
+
+Every register that takes an input port or drives an output port through buffers and inverters
+alone, the scan ports aside, is fixed just inside its pin before global placement, past any macro
+and its halo. The port registers therefore sit in the strip beside the west pins, at the east end of
+the spine and, for the register port, in the spine just north of the south row.
 
 Clocking
 ========
 
 ``clk`` enters at the middle of the south edge and passes through the channel between the two
-middle tiles of the south row. Just inside the spine a buffer takes it, and a riser brings it to
-the spine's centre line. From there the trunk runs along the centre line as a balanced binary tree
-over the eight tile columns, with a repeater at least every 90 um. Each column ends in three taps
-placed at the column's x position:
+middle tiles of the south row. A buffer takes it about 4 um inside the spine, and a riser brings
+it to the spine's centre line (y 98.82 um). From there the trunk runs along the centre line as a
+balanced binary tree over the eight tile columns. Every trunk buffer is a BUFx12, and no segment
+between them is longer than 90 um. Each column ends in three taps at the column's x position, the
+tile tap on the centre line, the gate tap 3 um south of it and the register tap 3 um north of it:
 
 .. list-table::
    :header-rows: 1
@@ -775,30 +825,51 @@ placed at the column's x position:
        the column nearest the module's centre when that column lies within 129 um of them, so that
        a unit such as the reduction is not split across the trunk's root.
 
-Runs from the end columns continue the trunk beyond the tile rows to two more register taps: the
-west one drives the port registers of the west strip and the east one those at the east end, so
-that every port register sits close to the mean arrival. Each SRAM gets a tap of its own from the
-west run.
+Runs from the end columns continue the trunk beyond the tile rows to two more register taps. The
+west tap drives every register west of the tile rows, which holds the port registers of the west
+strip (516 registers in top-r7), and the east tap every register east of them (51, at the east end
+of the spine). Each SRAM clock pin has a BUFx12 tap of its own beside it, driven from the west run.
 
-The tree builder buffers only the taps and the gated nets below the gates. It is run with the gates
-and taps held in place, because it would otherwise clone a gate whose registers lie apart and leave
-the clone outside the tree. A leaf buffer whose far register sees more than 55 ps of slew at SS is
-split, with a second buffer of the same size taking part of its registers. The tree is then balanced
-at SS on placement parasitics. Every register tap, clock gate, SRAM tap and tile tap is a branch, and
-each branch's mean arrival is brought to the mean of all registers, in steps of one BUFx4 (24 ps)
-with a tolerance of half a step. An early branch gets delay buffers ahead of it. A late branch first
-loses its own delay buffers, and a late gate is then sized up. For a tile tap, the tile's registers
-count at the pin's arrival plus the tile's insertion delay, taken as the latest clock tree path of
-its Liberty model. The tiles' registers and the top's registers on both sides of every broadcast and
-leaf path therefore see the same clock arrival, within the project's clock tree check of 30 ps at SS
-and FF.
+The tree builder buffers only the taps, the gated nets below the gates and the ``clk_reg`` net. It
+is run with the gates and taps held in place, because it would otherwise clone a gate whose
+registers lie apart and leave the clone outside the tree, and the flow stops if a clone appears.
 
-The tile has its own tree, built by the stock tree builder from its clock pin.
+A leaf buffer whose slowest register sees a clock edge of more than 55 ps at SS is split, in up to
+three passes. A second buffer of the same size, fed by the same net, takes the far half of its
+registers, so that every register stays at the same depth of the tree. The tree is then balanced
+at SS on placement parasitics. Every register tap, clock gate, SRAM tap and tile tap is a branch,
+and each branch's mean arrival is brought to the mean of the core clock's registers, in steps of one
+BUFx4 (24 ps) with a tolerance of half a step, for at most 12 rounds. An early branch gets delay
+buffers ahead of it. A late branch first loses its own delay buffers, and a late gate is then sized
+up. A branch that would step back over the mean is settled on the nearer of its last two states.
+For a tile tap, the tile's registers count at the pin's arrival plus the tile's insertion delay,
+taken as the latest clock tree path of its SS view (191.2 ps for tile-r3). The aim is that
+the tiles' registers and the top's registers on both sides of every broadcast and leaf path see
+the same arrival, within 30 ps at SS and FF, as the project's clock tree check measures it.
 
-``clk_reg`` reaches the register block at the centre of the spine from the south edge. The only
-paths between the two clocks are the register handshake's request and acknowledge, each through a
-two-flop synchronizer, and the held command and read data. These are stable for at least one
-``clk`` period before they are sampled, so a maximum delay of 1.111 ns on the data path alone
+The balance of top-r7 ended after six rounds::
+
+   cts: balance round 6, mean 623.6 ps, registers -6.4 to +12.1, tiles -11.9 to +11.9, macros -11.7 to +4.5, gates -23.8 to +13.1, 325 delay buffers, 100 gates sized
+
+Routing moves the balance. On the routed and extracted top-r7, sign-off measured a mean register
+arrival of 610.4 ps at SS with every port register within 52.6 ps of it, and the clock tree check
+put the tiles' registers from -34.7 to +28.5 ps of the top's mean at SS and from -25.4 to +23.3 ps
+at FF. Two tiles therefore miss the 30 ps aim at SS.
+
+The top's global-route stage splits leaves once more, in up to three passes, where the slowest
+register edge passes 50 ps at SS on the routed estimate, which leaves about 10 ps of the 60 ps
+clock slew limit at TT for extraction. top-r7 was routed before this stage existed, and no routed
+run has used it yet.
+
+The tile has its own tree, built by the stock tree builder from its clock pin, with no trunk and no
+balance. Behind a BUFx12, as the trunk drives it, the routed tile's registers see a mean arrival of
+186.3 ps at SS and 110.9 ps at FF (clock tree check, top-r7).
+
+``clk_reg`` enters on M7 on the south edge, west of ``clk``, and the tree builder builds its tree
+from the pin to the 70 flops of its domain, which lie in the spine next to the register port's pins.
+The only paths between the two clocks are the register handshake's request and acknowledge, each
+through a two-flop synchronizer, and the held command and read data. These are stable for at least
+one ``clk`` period before they are sampled, so a maximum delay of 1.111 ns on the data path alone
 bounds them.
 
 Power grid
@@ -880,8 +951,8 @@ The tile's constraints state its port delays from the mean clock arrival at its 
 70% of the period (778 ps) in each direction. The top keeps those 778 ps for the flight between a
 spine register and a tile register (up to about 400 um along the spine and into the row), and the
 tile keeps 333 ps for the wire between its pin and its port register. The tile's insertion delay
-lies outside both, because the top's tree delivers the tile's clock early by that amount. The
-first clock tree of the tile gave an insertion delay of about 230 ps.
+lies outside both, because the top's tree delivers the tile's clock early by that amount (see
+Clocking).
 
 SRAM paths
 ----------
