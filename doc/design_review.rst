@@ -125,8 +125,9 @@ marked *planned* are not written yet.
      - The SRAM has a typical view only. At SS its 218 ps access is nearer 305 ps, and at FF its 50
        ps hold beats the driving flop by 15 to 20 ps.
      - medium
-     - The flow derates the macro by a further 1.4 at SS, keeps its 50 ps hold at FF and places
-       about three hold buffers per input. SRAM path figures are estimates.
+     - The flow derates the macro by a further 1.4 at SS and keeps its 50 ps hold at FF. Hold repair
+       places the buffers that each SRAM input needs, wherever the legalizer finds room, since no
+       script steers them to the spine side. SRAM path figures are estimates.
      - top placement and route timing reports of the SRAM read path and its hold
    * - F1
      - With slot-parity tags, a TDD pattern DDSU has uplink slots 3, 7 and 11, all odd. Both halves

@@ -98,7 +98,7 @@ tile's mean register arrival at 186.3 ps at SS and 110.9 ps at FF, where the SDC
    * - four-state reset run, scan shift of the tile, SLVT share, channels, ``check-top``
      - pass
    * - scan shift of the top
-     - failed first on the models (above); with the models of the sized gates, pass (50 chains)
+     - failed first on the models (above); with the models of the sized gates, pass (48 chains of 50 to 1,001 flops)
    * - clock tree
      - FAIL: tiles -34.7 to +28.5 ps from the top's mean at SS (2 outside 30 ps, worst
        ``g_tile[7]``), -25.4 to +23.3 ps at FF
