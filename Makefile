@@ -147,6 +147,12 @@ ci-model:
 check-four-state:
 	scripts/check_four_state.sh designs/samosa_det.json
 
+# cycle-by-cycle trace of the workload's worst vector against the latency bound
+LATENCY_TRACE_FLAGS ?=
+latency-trace:
+	python3 scripts/latency_trace.py $(LATENCY_TRACE_FLAGS)
+.PHONY: latency-trace
+
 # everything CI runs on a landing
 CI_TARGETS := ci-model ci-function check-four-state ci-tile early-tile early-top
 ci: $(CI_TARGETS)
