@@ -196,3 +196,5 @@ The records:
 * ``ecos.rst``: each timing mode in an OpenROAD session of its own, in the tree, global-route and ECO stages.
 * ``top-ir.rst``: the top's static IR drop, its cause and the power grid and feed points that followed.
 * ``own-checks.rst``: each of the project's own checks failing once on a bad input.
+* ``latency-trace.rst``: the workload's worst vector traced edge by edge on the RTL (``make latency-trace``), 54 cycles
+  against the budget's 54 and the bound of 56.

@@ -68,6 +68,9 @@ top-p3, its clock tree not yet, because no level has a tree).
        nets; a 20 s time limit; the placed top without a clock tree
      - FAIL in every case (14,592 nets without parasitics in the cut SPEF; setup -17,337.9 ps and
        hold -14,586.9 ps without a tree)
+   * - ``latency_trace.py``
+     - a bound of 50 cycles; ``--vector 300``, which the workload case does not hold
+     - FAIL in both cases (54 cycles against 50; 56 events missing)
    * - ``model/selftest.py``
      - one expected metric changed from 123,776 to 123,777
      - FAIL, 1 of 56 checks
