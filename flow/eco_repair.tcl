@@ -5,6 +5,11 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 set_dont_use $dont_use_cells
 
+# balance the tile taps in the first round, ahead of the repairs that follow them
+if {$mode eq "func" && $::env(ECO_BALANCE) && [info exists eco_tile_balance_ps]} {
+  source scripts/tile_balance.tcl
+}
+
 # Hold the clock tree as built: the clock nets and the cells that drive them stay as they are, and the
 # registers keep their size (a threshold-voltage swap keeps the footprint), so that no clock wire is
 # routed again. (In a tile test that let repair touch them, the router left 103 violations after 64

@@ -104,6 +104,9 @@ set eco_rounds 1
 set eco_setup_margin_ps 5
 set eco_hold_margin_ps 3
 set eco_reroute changed
+# The first round moves a tile tap by a delay buffer where its tiles sit more than this from the registers'
+# mean on extracted wires. top-r7's east columns were 21 to 35 ps early after routing, within 12 ps at the tree.
+set eco_tile_balance_ps 15
 
 # routing
 set route_adjustment 0.25
