@@ -196,5 +196,7 @@ The records:
 * ``ecos.rst``: each timing mode in an OpenROAD session of its own, in the tree, global-route and ECO stages.
 * ``top-ir.rst``: the top's static IR drop, its cause and the power grid and feed points that followed.
 * ``own-checks.rst``: each of the project's own checks failing once on a bad input.
+* ``port-reference.rst``: the port delays' reference register picked before the parasitics were read, the
+  reading order that matches sign-off, and the ECO round and tile tap balance tried on top-r7's database.
 * ``latency-trace.rst``: the workload's worst vector traced edge by edge on the RTL (``make latency-trace``), 54 cycles
   against the budget's 54 and the bound of 56.
