@@ -9,8 +9,7 @@ by the kind of failure, as ordinary operation (O), limits, errors and mode chang
 budgets (B). The cases F1 to F5 come from a second reading of the plan, and each is settled in the
 specification.
 
-The runs are those of the top testbench (``tb/samosa_det_tb.sv``), named by their plusargs. Items
-marked *planned* are not written yet.
+The runs are those of the top testbench (``tb/samosa_det_tb.sv``), named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -57,8 +56,9 @@ marked *planned* are not written yet.
      - medium
      - The budget now totals 54 cycles with no register between the SRAM and the centre, leaving a
        reserve of two.
-     - ``test=workload`` (``FIGURE latency_cycles``), and a trace of the worst vector recorded in
-       runs/ (planned)
+     - ``test=workload`` (``FIGURE latency_cycles``), and ``make latency-trace``, whose trace of the
+       workload's worst vector (54 cycles, step by step against the budget) is recorded in
+       ``runs/latency-trace.rst``
    * - E1
      - Halves matched to slots by order alone. An early or missing ``rmat_last`` shifted every later
        slot onto the R of the slot before, with no error.
@@ -103,7 +103,8 @@ marked *planned* are not written yet.
      - medium
      - Partly taken. Port budgets count from the mean clock arrival, so the insertion delay is not
        charged, but every port register must sit within the kit's port skew of that mean.
-     - the first routed top, with sign-off's timing and clock checks and the skew script
+     - sign-off's port skew on the routed top (top-r7: every port register within 55.6 ps of the
+       mean at SS) and the clock tree script
    * - B2
      - The 56-cycle bound failed with ``vec_valid`` held high.
      - high
