@@ -854,7 +854,15 @@ The balance of top-r7 ended after six rounds::
 Routing moves the balance. On the routed and extracted top-r7, sign-off measured a mean register
 arrival of 610.4 ps at SS with every port register within 52.6 ps of it, and the clock tree check
 put the tiles' registers from -34.7 to +28.5 ps of the top's mean at SS and from -25.4 to +23.3 ps
-at FF. Two tiles therefore miss the 30 ps aim at SS.
+at FF. Two tiles therefore miss the 30 ps aim at SS. The columns, not single tiles, moved: both
+tiles of a column share its tap, the west columns came out 16 to 28 ps late and the east ones 11 to
+35 ps early.
+
+The ECO stage therefore balances the tile taps once more in its first repair round, on the extracted
+wires. A tap whose tiles sit more than 15 ps from the registers' mean at SS gets one BUFx4 ahead of
+it for each 24 ps of its gap when it is early, and loses as many of its delay buffers when it is
+late. The repairs of the same round then run on the moved arrivals, and the round's routing takes
+the changed clock nets with the rest.
 
 The top's global-route stage splits leaves once more, in up to three passes, where the slowest
 register edge passes 50 ps at SS on the routed estimate, which leaves about 10 ps of the 60 ps
