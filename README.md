@@ -98,6 +98,10 @@ the routed levels, the SLVT share, the clock tree (insertion delay, skew and til
 channel widths, flat timing across both levels, and the floorplan and flow checks, which include the
 tile utilization against 58%.
 
+A release is `make signoff SIGNOFF_FLAGS=--release`, which runs both sign-offs with the release bars
+(no open item may stand). `make latency-trace` runs the workload on the RTL and prints its worst
+vector's events edge by edge against the 56-cycle bound (`runs/latency-trace.rst`).
+
 Stages rerun when the content of their inputs changes. Set `NUM_THREADS` (default 8) to pin the
 thread count.
 
