@@ -63,8 +63,18 @@ annotate
 puts "eco repair $mode: $::env(ECO_FOUND)"
 # Repair slew with a margin, because the nets that the round changes are routed again. On top-r7 the 190
 # pins that a plain repair mended were back to 10, up to 14% over the limit, after the round's routing.
+# The clock gates are freed meanwhile, because repair_design stops (RSZ-3006) where it would buffer a net
+# ahead of a do-not-touch gate's enable. Their clock nets stay held.
 if {"electrical" in $::env(ECO_FOUND)} {
+  set gates [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] && [string match ICG* [[$inst getMaster] getName]] \
+    && $inst in $frozen ? $inst : [continue]}}]
+  foreach inst $gates {
+    $inst setDoNotTouch 0
+  }
   repair_design -slew_margin 15
+  foreach inst $gates {
+    $inst setDoNotTouch 1
+  }
 }
 # Repair setup by sizing, threshold voltage and pin swaps only. A clone or a new buffer is placed by
 # legalization and routed afresh, and on top-r7 a cloned buffer that read -2.0 ps at the repair put a
