@@ -184,6 +184,24 @@ are placed instances without taps and fill. tile-r3 was built again from a clean
      - none
      - 0 router violations
      - 9,890 hold buffers at the tree, 170 at global route, 1,394 in the ECO round
+   * - tile-r4
+     - as tile-r3, the flow of ``b22ef08`` (a clean clone, ``make signoff``)
+     - GDS
+     - +40.1
+     - 0
+     - +7.9 ps (flow, extracted)
+     - none
+     - 0 router violations
+     - as tile-r3
+   * - top-r8
+     - as top-r7, the flow of ``b22ef08`` in the same clone as tile-r4
+     - ECO round (routing clean-up running at this record)
+     - -44.9 before the ECO round (flow, extracted)
+     - -0.42
+     - -23.7 ps before the ECO round (flow, FF)
+     - none at global route
+     - 0 after detailed route; 4,757 after the ECO round's route
+     - 621 hold buffers, 241 slew buffers and 6 tile tap delay changes in the ECO round
 
 The records:
 
@@ -192,7 +210,7 @@ The records:
 * ``tile-signoff.rst``: the tile's run tile-r3 and its whole sign-off run.
 * ``top-clock.rst``: the top's clock trunk, from the stock tree (c1) to the taps and balance of top-r3, the spread of
   top-r4's gated branches, the balance of each branch (c6 to c12, scratch) and the clock leaves split at global route.
-* ``top-route.rst``: the top from synthesis to routing, runs top-r1 to top-r7, the post-route ECO's tests and the constraints of both modes in one session.
+* ``top-route.rst``: the top from synthesis to routing, runs top-r1 to top-r8, the post-route ECO's tests and the constraints of both modes in one session.
 * ``ecos.rst``: each timing mode in an OpenROAD session of its own, in the tree, global-route and ECO stages.
 * ``top-ir.rst``: the top's static IR drop, its cause and the power grid and feed points that followed.
 * ``own-checks.rst``: each of the project's own checks failing once on a bad input.

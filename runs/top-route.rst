@@ -625,6 +625,85 @@ same path read -8.6 ps, so the flow's reference for the port delays differs from
 29 ps. The ECO's sessions read the SDC before the SPEF, so ``at_mean_arrival`` picks its reference
 on unannotated wires, which is the likely cause; it is not yet confirmed.
 
+top-r8: the whole flow of the head, from a clean clone
+=====================================================
+
+top-r8 is ``make -j2 signoff NUM_THREADS=10 SIGNOFF_FLAGS=--release`` in a fresh clone. The clone was
+taken at ``d9aac8c`` and brought forward between stages, each time before the stages that the new
+commits touched had started, so that every stage ran on the inputs of ``b22ef08`` (stages rerun on a
+change of their inputs' content). Its tile is tile-r4. Stage by stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures of the flow
+   * - Tile, to GDS and views
+     - 27 min, its global route run twice (EST-0104, below)
+     - setup +40.1 ps, hold +7.9 ps; the ECO stage found no miss (as tile-r3)
+   * - Top synthesis to detailed placement
+     - 9 min
+     - -35.8 ps (TNS -2.32 ns) after repair
+   * - Clock tree
+     - 9 min
+     - 175, 5 and 0 leaves split; balance as top-r7 (tiles -11.9 to +11.9 ps); setup +6.5 ps, hold +5.6 ps
+   * - Global route
+     - 29 min
+     - leaves split again 167, 6 and 5 times; setup -35.3 ps (TNS -0.76 ns), hold -30.5 ps (TNS -1.90 ns)
+   * - Detailed route
+     - 1 h 46 min (5 min of it held while another run used the memory)
+     - 29,641, 3,420, 1,511, 41, 12, 12, then 1 until 0 after pass 14
+   * - ECO round
+     - over 2 h 10 min, still running at this record
+     - see below
+
+Three faults showed on the way, and the first two were fixed before the stages they stopped ran
+again:
+
+- The tile's global-route legalization stopped with EST-0104 after the placement estimate that the
+  SDC had been read on (``runs/port-reference.rst``); fixed in ``7c251b7``.
+- The ECO's slew repair, now with a 15% margin, stopped with ``RSZ-3006 Failed to insert buffer
+  before loads`` where the net ahead of a held clock gate's enable
+  (``u_leaf_bank.g_bank[0].g_tile[14].u_bits_gate.gate/ENA``) needed a buffer. The gates are freed
+  during the slew repair since ``b22ef08``, with their clock nets still held.
+- The round's detailed route stopped three times with ``DRT-1231`` (a scan pin without an access
+  point, on ``u_issue_ctrl.bc_vector[174]_reg/SE``, ``u_reduction.choice_zero[4]_reg/SE`` and
+  ``u_reg_block.counter[5][26]_reg/SI``), each at the start of its third pass, and every retry
+  routed the round from its first pass again (about 25 minutes each). The fourth route ended its
+  64 passes at 4,757 violations (shorts on M2, M4 and M6 and cut spacing on V3 and V5), which no
+  pass after the second reduced. The clean-up session took the wires off 1,524 nets and routed
+  them again.
+
+The round, on the flow's extraction, before it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``11_eco.txt``, r0
+     - top-r7 (SDC read first)
+     - top-r8 (SPEF read first)
+   * - func setup
+     - -44.2 ps (TNS -0.42 ns)
+     - -44.9 ps (TNS -0.42 ns)
+   * - func hold
+     - -44.4 ps (TNS -14.1 ns)
+     - -23.7 ps (TNS -3.28 ns)
+   * - shift hold
+     - -22.7 ps
+     - -13.8 ps (TNS -0.13 ns)
+   * - slew
+     - 200 pins
+     - 192 pins
+
+Its functional repair session balanced the tile taps from -27.7 to +29.0 ps of the registers'
+mean (191.2 ps of tile insertion from the view) to -3.8 to +11.2 ps on the unextracted new wires,
+with a BUFx4 added ahead of the taps of columns 4, 5 and 7 and one taken away from columns 0 and 1.
+It then repaired 622 slew misses (417 cells resized, 241 buffers), resized 94 cells for setup to
++5.0 ps on its view and added 621 hold buffers; the round brought 865 new cells. The round's
+timing after routing, the finish, the sign-off and the own checks were not reached when this
+record was written.
+
 What is open
 ============
 
