@@ -19,8 +19,12 @@ simulation and power. Setup (-37.3 ps at SS, on the vector input ports), one hol
 SS), clock slew (82.0 ps at TT on 32 pins) and 10 slew misses stay open in `signoff/pending`, where
 each stands with its figure. Of the own checks, the four-state run, scan shift, SLVT share, channels
 and the placed-flow checks pass, and the clock tree and flat timing fail. The flow at the head of the
-repository goes further than top-r7 in its tree and global-route stages (a session per mode, clock
-leaves split at global route), which no routed run has used yet.
+repository was run again from a clean clone (run top-r8, `make signoff SIGNOFF_FLAGS=--release` at
+`b22ef08`). Its tile repeats tile-r3, and its top routed clean through detailed route with the
+leaves split at global route, parasitics read before the constraints in every session after the tree,
+and the tile taps balanced again on extracted wires in the ECO round. That round's routing restarted
+three times on DRT-1231 and left 4,757 violations for its clean-up session, and top-r8 had not
+reached sign-off when this was written (`runs/top-route.rst`).
 
 **RTL freeze.** The RTL is frozen at commit `3684808`. The outlines derived from it are a tile of
 81.648 x 51.840 um (core at 58% of the synthesized scan cells, 1.6:1) and a top of
@@ -108,9 +112,13 @@ thread count.
 ## Known open items
 
 - The top misses setup by 37.3 ps on the vector input ports after its ECO round (top-r7, sign-off).
-  Those paths carry about 300 ps of hold buffers, and the flow's own timing read them 29 ps better
-  than sign-off, likely because the ECO's sessions pick the port delays' reference register before
-  the SPEF is read (`runs/top-route.rst`, top-r7). One scan input misses hold by 0.3 ps at SS.
+  Those paths carry about 300 ps of hold buffers. The flow's own timing read them 29 ps better than
+  sign-off because its sessions picked the port delays' reference register before the parasitics
+  were read; read after the SPEF, the flow equals sign-off (`runs/port-reference.rst`). The flow now
+  reads them first, and top-r8's ECO repaired the inputs on that view, but no sign-off has judged it
+  yet. One scan input misses hold by 0.3 ps at SS.
+- The ECO round's detailed route on top-r8 stopped three times with DRT-1231 on scan pins of
+  untouched flops, and each retry routed the round from its first pass again.
 - Clock slew is 82.0 ps at TT on 32 register clock pins of the LLR output rows, against 60 ps. The
   global-route stage now splits the leaves that are slow on the routed estimate, which on top-r7's
   placement took the pins over 60 ps on that estimate from 81 to 1 (`runs/top-clock.rst`); no routed
@@ -118,9 +126,6 @@ thread count.
 - 10 pins miss the slew limit at SS after the ECO round (222 on top-r6).
 - Two tiles sit 30 to 35 ps early against the top's mean at SS (own clock tree check), and flat
   timing misses setup by 41.9 ps into tile 15.
-- Each mode now has an OpenROAD session of its own in the tree, global-route and ECO stages
-  (`runs/ecos.rst`). The tree and global-route stages of that flow have been run on the top only to
-  global route.
 - The top's hold repair at global route runs on placement parasitics, because on global-route
   parasitics it did not end within 40 minutes (2,235 endpoints).
 - One control mutant survives at the top: the tile's leaf register enable held open, which changes
