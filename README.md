@@ -121,11 +121,12 @@ thread count.
   untouched flops, and each retry routed the round from its first pass again.
 - Clock slew is 82.0 ps at TT on 32 register clock pins of the LLR output rows, against 60 ps. The
   global-route stage now splits the leaves that are slow on the routed estimate, which on top-r7's
-  placement took the pins over 60 ps on that estimate from 81 to 1 (`runs/top-clock.rst`); no routed
-  run has that stage yet.
+  placement took the pins over 60 ps on that estimate from 81 to 1 (`runs/top-clock.rst`). top-r8
+  is the first routed run with that stage.
 - 10 pins miss the slew limit at SS after the ECO round (222 on top-r6).
-- Two tiles sit 30 to 35 ps early against the top's mean at SS (own clock tree check), and flat
-  timing misses setup by 41.9 ps into tile 15.
+- Two tiles sit 30 to 35 ps early against the top's mean at SS (own clock tree check, top-r7), and
+  flat timing misses setup by 41.9 ps into tile 15. The ECO round now moves each tile tap by delay
+  buffers on extracted wires (top-r8: -27.7 to +29.0 ps before, -3.8 to +11.2 ps predicted after).
 - The top's hold repair at global route runs on placement parasitics, because on global-route
   parasitics it did not end within 40 minutes (2,235 endpoints).
 - One control mutant survives at the top: the tile's leaf register enable held open, which changes
