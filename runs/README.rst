@@ -195,10 +195,10 @@ are placed instances without taps and fill. tile-r3 was built again from a clean
      - as tile-r3
    * - top-r8
      - as top-r7, the flow of ``b22ef08`` in the same clone as tile-r4
-     - ECO round (routing clean-up running at this record)
-     - -44.9 before the ECO round (flow, extracted)
-     - -0.42
-     - -23.7 ps before the ECO round (flow, FF)
+     - ECO round, stopped by DRT-1231 in its clean-up session
+     - -22.8 after the round's route (flow, extracted, wires with shorts); -44.9 before
+     - -0.39
+     - -10.2 ps after the round's route (flow); -23.7 ps before
      - none at global route
      - 0 after detailed route; 4,757 after the ECO round's route
      - 621 hold buffers, 241 slew buffers and 6 tile tap delay changes in the ECO round

@@ -655,8 +655,8 @@ change of their inputs' content). Its tile is tile-r4. Stage by stage:
      - 1 h 46 min (5 min of it held while another run used the memory)
      - 29,641, 3,420, 1,511, 41, 12, 12, then 1 until 0 after pass 14
    * - ECO round
-     - over 2 h 10 min, still running at this record
-     - see below
+     - 2 h 36 min, stopped
+     - the clean-up session stopped on DRT-1231 (below), and with it the stage and ``make signoff``
 
 Three faults showed on the way, and the first two were fixed before the stages they stopped ran
 again:
@@ -673,7 +673,12 @@ again:
   routed the round from its first pass again (about 25 minutes each). The fourth route ended its
   64 passes at 4,757 violations (shorts on M2, M4 and M6 and cut spacing on V3 and V5), which no
   pass after the second reduced. The clean-up session took the wires off 1,524 nets and routed
-  them again.
+  them again (21,847 and 807 violations after its first two passes), then stopped at the start of
+  its third pass with ``DRT-1231`` on ``u_leaf_bank.g_bank[1].g_tile[8].tile_bits[46]_reg/SI``.
+  That session has no retry, so the ECO stage failed, and ``make signoff`` stopped before the
+  finish, the sign-off runs, the own checks and the hand-off. Every failing pin is the SE or SI
+  pin of a scan flop that the round did not touch, and each stop came at the start of a third pass.
+  The cause was not found.
 
 The round, on the flow's extraction, before it:
 
@@ -700,9 +705,33 @@ Its functional repair session balanced the tile taps from -27.7 to +29.0 ps of t
 mean (191.2 ps of tile insertion from the view) to -3.8 to +11.2 ps on the unextracted new wires,
 with a BUFx4 added ahead of the taps of columns 4, 5 and 7 and one taken away from columns 0 and 1.
 It then repaired 622 slew misses (417 cells resized, 241 buffers), resized 94 cells for setup to
-+5.0 ps on its view and added 621 hold buffers; the round brought 865 new cells. The round's
-timing after routing, the finish, the sign-off and the own checks were not reached when this
-record was written.
++5.0 ps on its view and added 621 hold buffers; the round brought 865 new cells.
+
+The database that the round's routing wrote (``11_eco_r1.odb``, with its 4,757 violations) was
+extracted and timed by the stage's own scripts in a scratch folder on 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``eco r1``
+     - top-r7, read SDC first
+     - top-r8, read SPEF first, before the clean-up
+   * - func setup
+     - -8.6 ps (sign-off: -37.3 ps on the vector inputs)
+     - -22.8 ps (TNS -0.39 ns, 23 endpoints), ``u_llr_output.g_row[47].stored[28]_reg/D``
+   * - func hold
+     - -4.9 ps (TNS -0.11 ns)
+     - -10.2 ps (TNS -11.7 ps)
+   * - shift hold
+     - +3.7 ps
+     - -10.2 ps (one endpoint)
+   * - slew
+     - 10 pins
+     - 2 pins
+
+The vector inputs are no longer among the 20 worst setup endpoints. Most of what is left is bit 28
+of the output buffer's rows. These figures rest on wires with shorts in them and were not judged by
+sign-off, and the tile alignment after the balance was not measured.
 
 What is open
 ============

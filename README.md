@@ -23,8 +23,11 @@ repository was run again from a clean clone (run top-r8, `make signoff SIGNOFF_F
 `b22ef08`). Its tile repeats tile-r3, and its top routed clean through detailed route with the
 leaves split at global route, parasitics read before the constraints in every session after the tree,
 and the tile taps balanced again on extracted wires in the ECO round. That round's routing restarted
-three times on DRT-1231 and left 4,757 violations for its clean-up session, and top-r8 had not
-reached sign-off when this was written (`runs/top-route.rst`).
+three times on DRT-1231 (a scan pin without an access point) and left 4,757 violations, and its
+clean-up session stopped on the same error, so top-r8 ended in the ECO stage without a sign-off. Its
+round's routed database, timed by the flow before the clean-up, read setup -22.8 ps with the vector
+inputs repaired, hold -10.2 ps and 2 slew misses (`runs/top-route.rst`). The best signed-off top
+stays top-r7.
 
 **RTL freeze.** The RTL is frozen at commit `3684808`. The outlines derived from it are a tile of
 81.648 x 51.840 um (core at 58% of the synthesized scan cells, 1.6:1) and a top of
@@ -118,7 +121,8 @@ thread count.
   reads them first, and top-r8's ECO repaired the inputs on that view, but no sign-off has judged it
   yet. One scan input misses hold by 0.3 ps at SS.
 - The ECO round's detailed route on top-r8 stopped three times with DRT-1231 on scan pins of
-  untouched flops, and each retry routed the round from its first pass again.
+  untouched flops, each retry routed the round from its first pass again, and the clean-up session,
+  which has no retry, stopped the stage on it. Its cause is not known.
 - Clock slew is 82.0 ps at TT on 32 register clock pins of the LLR output rows, against 60 ps. The
   global-route stage now splits the leaves that are slow on the routed estimate, which on top-r7's
   placement took the pins over 60 ps on that estimate from 81 to 1 (`runs/top-clock.rst`). top-r8
