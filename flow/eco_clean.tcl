@@ -47,7 +47,28 @@ for {set try 1} {1} {incr try} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $report -verbose 1
+
+  # A pin without an access point stops the router (DRT-1231, on top-r8 at the start of a third pass):
+  # take that pin's net off too and try again.
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $report -verbose 1} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} continue
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {![llength $pins] || $try == 3} {
+    error "eco clean: detailed route failed: $message"
+  }
+  foreach {- pin} $pins {
+    set iterm [$block findITerm [string map {\\ {}} $pin]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco clean: no access point on $pin, which is on no net"
+    }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "eco clean: no access point on $pin; the wires of [[$iterm getNet] getName] taken off"
+  }
 }
 puts "eco clean: $count violations left"
 check_antennas -report_file $out/reports/11_eco_antenna.rpt
