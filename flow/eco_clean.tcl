@@ -59,7 +59,10 @@ for {set try 1} {1} {incr try} {
     error "eco clean: detailed route failed: $message"
   }
   foreach {- pin} $pins {
-    set iterm [$block findITerm [string map {\\ {}} $pin]]
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $pin]]
+    }
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       error "eco clean: no access point on $pin, which is on no net"
     }
