@@ -733,6 +733,13 @@ The vector inputs are no longer among the 20 worst setup endpoints. Most of what
 of the output buffer's rows. These figures rest on wires with shorts in them and were not judged by
 sign-off, and the tile alignment after the balance was not measured.
 
+The clean-up session now retries on DRT-1231 as the routing session does (``0788c19``,
+``be32334``). It was run on the round's routed database in a scratch folder on 14 threads. The
+first try of the fix looked the pin up only by its unescaped name and stopped on it. With the
+escaped name first, the session took the wires off ``net34343`` at the same stop (after 21,847 and
+807 violations) and routed again. That second try had not ended when this record was written, so
+whether the clean-up converges is still open.
+
 What is open
 ============
 
