@@ -737,8 +737,11 @@ The clean-up session now retries on DRT-1231 as the routing session does (``0788
 ``be32334``). It was run on the round's routed database in a scratch folder on 14 threads. The
 first try of the fix looked the pin up only by its unescaped name and stopped on it. With the
 escaped name first, the session took the wires off ``net34343`` at the same stop (after 21,847 and
-807 violations) and routed again. That second try had not ended when this record was written, so
-whether the clean-up converges is still open.
+807 violations) and routed again. That second try passed the stop and went 26,113, 1,808, 524 and
+then 490 to 492 violations for its remaining passes, which again no pass reduced. The third try took
+the wires off the 265 nets left in violation and was still routing when this record was written, so
+the clean-up has not converged on this database. The passes that stop improving, in the round's
+routing and in both clean-up tries, are the fault to find next.
 
 What is open
 ============
