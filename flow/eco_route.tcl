@@ -41,9 +41,12 @@ odb::dbDatabase_destroy $earlier
 # Take the non-default rules off the clock nets, which are not routed again. With them, the detailed router
 # read the clock wires as they were routed as 74 spacing violations to the supply rails at clock pins
 # (a routed tile, unchanged), and 0 without them.
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
+# Where every net is routed again, the clock nets keep their rules, as in the first detailed route.
+if {$eco_reroute ne "all"} {
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
   }
 }
 
@@ -96,7 +99,8 @@ puts "eco route: $new_cells new cells, $changed nets changed, $added new nets"
 global_route -congestion_report_file $out/reports/11_eco_congestion.rpt
 
 # Route in detail. The router can stop with DRT-1231 on a pin without an access point, on a net that the
-# ECO did not touch: take that net's wires off too and route again, up to ten times.
+# ECO did not touch: take that net's wires off too and route again, up to ten times (only when the wires of
+# unchanged nets stay).
 for {set try 1} {1} {incr try} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $out/reports/11_eco_route_drc.rpt -verbose 1} message]
@@ -107,6 +111,10 @@ for {set try 1} {1} {incr try} {
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
   if {![llength $pins]} {
     error "eco: detailed route failed: $message"
+  }
+  # With every wire taken off there is nothing left to take off: stop at once.
+  if {$eco_reroute eq "all"} {
+    error "eco: detailed route found no access point on [lmap {- pin} $pins {set pin}] with every net routed afresh"
   }
   if {$try == 10} {
     error "eco: detailed route still failing after ten tries"
