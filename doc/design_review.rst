@@ -7,7 +7,8 @@ requirements and the plan. Each finding below gives the failing case, its severi
 the specification or the reason for none, and the test or run that covers it. Findings are grouped
 by the kind of failure, as ordinary operation (O), limits, errors and mode changes (E), and
 budgets (B). The cases F1 to F5 come from a second reading of the plan, and each is settled in the
-specification.
+specification. The cases C1 to C8, in a table of their own below, come from reading the routed top's
+sign-off (run top-r6) and its records during timing closure.
 
 The runs are those of the top testbench (``tb/samosa_det_tb.sv``), named by their plusargs.
 
@@ -166,3 +167,78 @@ The runs are those of the top testbench (``tb/samosa_det_tb.sv``), named by thei
      - A half is released only when a vector of the half completed after it is accepted and the
        released half's last read has returned.
      - ``test=slots`` (R of the next slot written while the current slot runs) and ``test=workload``
+
+Closure findings
+================
+
+Runs are named as in ``runs/README.rst``. A finding that is not fixed says so, with its reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - C1
+     - The tree and global-route stages read the functional, then the shift, then the functional
+       constraints in one session, so the modes leaked into each other: the stages reported
+       -6.7 ns at ``scan_out[4]``, and the shift hold repair never saw the scan inputs.
+     - high
+     - Every mode is timed and repaired in a session of its own in the tree, global-route and ECO
+       stages, the database passing between them as a file.
+     - ``runs/ecos.rst`` (the leak measured on both levels, and the tile's stages equal before and
+       after); sign-off per mode on top-r7 and top-r9
+   * - C2
+     - The chains are stitched by location, so neighbours in a chain hang on different clock
+       branches: 5,090 of the 5,816 endpoints under the hold margin at the tree were scan inputs, and
+       the top carried 9,890 hold buffers at the tree (top-r7).
+     - medium
+     - Not fixed. The chains are still stitched by slab; ordering them along the clock branches
+       changes the scan stage and every later stage of the top.
+     - ``runs/top-clock.rst`` (What was found); hold buffer counts in ``runs/README.rst``
+   * - C3
+     - The clock was balanced on placement parasitics and global routing moved it: branch means
+       spread over 114 ps at SS, and two tiles sat 30 to 35 ps early after routing (top-r7).
+     - high
+     - The global-route stage splits the leaves that are slow on the routed estimate, and the ECO
+       round moves each tile tap by delay buffers on extracted wires.
+     - top-r9: the project's clock tree check passes (tiles -21.5 to +14.1 ps at SS), clock slew at
+       TT 63.3 ps on one pin against 60 (top-r7: 82.0 ps on 32), port skew passes
+   * - C4
+     - The tile SDC's ``set_driving_cell BUFx2`` covers the clock port, so the tile's insertion reads
+       207.2 ps at SS where the trunk's BUFx12 gives 186.3 ps.
+     - medium
+     - Partly fixed. The clock tree check drives the tile's clock port from a BUFx12, and the views are
+       written without driving cells; the tile SDC, and so its sign-off, still has the BUFx2. A change
+       to it reruns every stage of both levels.
+     - ``runs/own-checks.rst``; ``runs/top-clock.rst`` (What was found)
+   * - C5
+     - Setup in the reduction (``choice_select`` to ``difference_magnitude``, -67.9 ps on top-r6)
+       suggested a register stage after freeze.
+     - medium
+     - No RTL change. After C1 and C3 the worst setup paths of top-r7 were the vector inputs
+       (-37.3 ps), not the reduction, and top-r9's worst reduction path read +56.9 ps on top-r8's
+       route with the same cells. top-r9 misses there by 132.8 ps because the ECO's second detailed
+       route detoured its nets.
+     - ``runs/top-route.rst`` (top-r7, top-r9)
+   * - C6
+     - 222 slew misses at SS after extraction, where the global-route estimate and extraction
+       differ.
+     - medium
+     - Slew is repaired in the ECO round on extracted parasitics with a 15% margin.
+     - top-r7: 10 misses; top-r9: 162, on nets that the round's route detoured
+   * - C7
+     - The top's ECO round was off.
+     - high
+     - One round on the top. Routing only the changed nets ended clean on top-r7 and stopped on
+       DRT-1231 on top-r8; routing every net ended clean on top-r9 but lost setup. Not settled.
+     - ``runs/top-route.rst`` (top-r7 to top-r9)
+   * - C8
+     - ``runs/signoff.csv`` held top-r4's figures for the top.
+     - low
+     - Renewed from top-r7 (``--record``), and from release 1.0's databases after its run, whose
+       record check failed against top-r7's figures.
+     - ``runs/release-1.0.rst``

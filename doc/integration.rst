@@ -11,8 +11,11 @@ you never place it yourself. You find the ports and the
 register map in the Samosa-DET interface specification, and the function, floorplan and clocking in
 the Samosa-DET specification.
 
-The block is not signed off. The top's figures below come from run top-r7 and the tile's from run
-tile-r3 (both described in ``runs/README.rst``). What stays open is listed under `What was not
+The block is not signed off. Release 1.0 signs off the tile but not the top
+(``runs/release-1.0.rst``). The clock, power and IR figures below come from release 1.0 (the top of
+run top-r9, the tile of tile-r4), and the port figures and chain table from run top-r7, whose outline,
+pins, supplies and chains release 1.0 keeps unchanged (all runs are described in
+``runs/README.rst``). What stays open is listed under `What was not
 checked`_ and, with its figures, in ``signoff/pending``.
 
 Outline and pins
@@ -127,7 +130,7 @@ end of its streams by the block's mean insertion delay, so that registers on bot
 edge. The Liberty views carry the insertion delay as the earliest and latest clock tree paths of
 each clock pin.
 
-.. list-table:: Clock figures of top-r7 (sign-off, unless another source is named)
+.. list-table:: Clock figures of release 1.0 (sign-off, unless another source is named)
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -136,37 +139,37 @@ each clock pin.
      - TT
      - FF
    * - ``clk``, mean register arrival
-     - 610.4 ps
-     - 459.7 ps
-     - 373.2 ps
+     - 606.2 ps
+     - 457.5 ps
+     - 372.5 ps
    * - ``clk``, earliest and latest clock tree path of the Liberty view (rising edge)
-     - 508.2, 676.8 ps
-     - 383.3, 526.1 ps
-     - 312.4, 437.2 ps
+     - 520.1, 645.5 ps
+     - 392.4, 499.7 ps
+     - 319.6, 414.0 ps
    * - ``clk_reg``, mean register arrival
-     - 146.2 ps
-     - 105.5 ps
-     - 83.4 ps
+     - 150.7 ps
+     - 109.0 ps
+     - 86.5 ps
    * - Worst of 570 ``clk`` port registers from the mean (limit 55.6 ps)
-     - 52.6 ps
-     - 48.9 ps
-     - 46.4 ps
+     - 34.1 ps
+     - 26.7 ps
+     - 24.8 ps
    * - Worst of 63 ``clk_reg`` port registers from the mean (limit 250 ps)
-     - 1.6 ps
-     - 1.7 ps
-     - 1.8 ps
+     - 1.3 ps
+     - 1.2 ps
+     - 1.3 ps
    * - Tiles' registers from the top's ``clk`` mean (project's clock tree check, limit 30 ps)
-     - -34.7 to +28.5 ps
+     - -21.5 to +14.1 ps
      - not measured
-     - -25.4 to +23.3 ps
+     - -9.4 to +11.9 ps
    * - Worst register clock slew (limit 60 ps at TT)
      - not judged
-     - 82.0 ps, 32 pins over
+     - 63.3 ps, 1 pin over
      - not judged
 
 The tile's own tree gives a mean register arrival of 207.2 ps at SS and 120.0 ps at FF with the
 constraints' BUFx2 on its clock pin (sign-off, tile-r3), or 186.3 ps and 110.9 ps behind the top
-trunk's BUFx12 (project's clock tree check, top-r7).
+trunk's BUFx12 (project's clock tree check, release 1.0).
 
 Resets
 ======
@@ -280,11 +283,10 @@ period less the external delay and the 30 ps setup uncertainty.
 
 The hand-off constraints express the mean as ``-reference_pin`` on the clock pin of the register
 whose arrival lies nearest that corner's mean. Each file carries the budget of its own corner.
-The register changes with the corner and with the layout. In top-r7's functional files it is
-``u_reduction.choice_one[41]_reg/CLK`` at SS and
-``u_leaf_bank.g_bank[0].g_tile[4].tile_metric[4]_reg/CLK`` at FF for ``clk``, and
-``u_reg_block.reg_rdata[7]_reg/CLK`` at SS and ``u_reg_block.hold_data[5]_reg/CLK`` at FF for
-``clk_reg``. Take the names from the files that come with your copy. The committed constraints in
+The register changes with the corner and with the layout. In release 1.0's functional files it is
+``u_issue_ctrl.g_set[2].g_word[1].stored[179]_reg/CLK`` at SS and
+``u_issue_ctrl.g_set[3].g_word[0].stored[20]_reg/CLK`` at FF for ``clk``, and
+``u_reg_block.reg_rdata[24]_reg/CLK`` at both for ``clk_reg``. Take the names from the files that come with your copy. The committed constraints in
 ``constraints/`` find the register only when they are read, through a script of the sign-off
 command, so use the hand-off files in your own flow.
 
@@ -313,8 +315,10 @@ drivers.
    * - Output hold at FF
      - +35.0 ps on ``llr_last``
 
-The vector inputs therefore do not yet hold their 722 ps budget at SS. The whole block meets setup
-at TT (+93.8 ps) and FF (+150.6 ps).
+The vector inputs therefore did not hold their 722 ps budget at SS in top-r7. In release 1.0 the
+port paths are not among the setup misses, which lie inside the reduction (-132.8 ps at SS); the
+block meets setup at TT (+107.4 ps) and FF (+156.6 ps). Port slacks of release 1.0 were not read out
+one by one.
 
 The other ports carry no budget:
 
@@ -381,21 +385,19 @@ The static IR limit is 3% per rail, shared as 2% for the top (14 mV at 0.7 V) an
      - ``samosa_det``
      - ``ssfe_tile``
    * - Power
-     - 45.3 mW without the tiles (top-r7)
-     - 4.62 mW (tile-r3)
-   * - Eight SRAMs, within the top's power
-     - 32.4 mW (top-r7)
+     - 119.5 mW with the 16 tiles and 8 SRAMs, 100% of 240,310 pins annotated (release 1.0)
+     - 4.62 mW, 100% of 67,517 pins annotated (release 1.0)
+   * - Tiles and SRAMs, within the top's power
+     - 106.3 mW: 16 x 4.62 mW and the SRAMs' 32.4 mW (release 1.0)
      -
    * - Static IR drop, VDD and VSS
-     - 1.47% and 1.27% without the tiles' current (top-r7), 1.29% and 1.27% in top-r6
-     - 0.31% at worst, fed at the M6 pins (tile-r3)
+     - 1.55% and 1.25% (release 1.0), against 2%
+     - 0.31% at worst, fed at the M6 pins (release 1.0)
 
 Sign-off counts each SRAM at its Liberty power plus 1.5 mW (``macro_mw`` in
-``signoff/samosa_det.limits.toml``), which came to 4.05 mW a macro in top-r7. Top-r7's instance
-table lists each tile at 0 W (the tile's Liberty view carries no power data), and its power and IR
-figures leave out the tiles. In top-r6, on the same tile, the macros drew 106.3 mW, which is the
-eight SRAMs' 32.4 mW plus 16 x 4.62 mW, and the block 118.7 mW in all. The block as a whole
-therefore draws about 119 mW on the workload (45.3 mW and 16 x 4.62 mW). These figures rest on
+``signoff/samosa_det.limits.toml``), 4.05 mW a macro, and each tile at the power of the tile's own
+sign-off run on its workload (4.62 mW). The rest of the 119.5 mW, 13.2 mW, is the top's own cells. Top-r7's
+45.3 mW left the tiles out, because its tree had run no sign-off of the tile. These figures rest on
 the SRAM's typical view with its assumed 1.5 mW, and on activity from a run without cell delays.
 They are estimates.
 
@@ -497,18 +499,13 @@ What was not checked
 * The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and extracted
   no device, at both levels, and the top's run traced the tiles to their pins without looking
   inside them.
-* The DRC deck ran on 300 of the top's 1,500 windows (top-r7) and on 36 of the tile's 54 windows
-  (the tile's sign-off run beside top-r7, with tile-r3's figures).
-  Markers in the rules that stock blocks break too (215,485 at the top) were not judged. The kit has
-  no antenna rules.
-* Top-r7's power and IR drop leave out the tiles, as described under `Power`_. No routed top has
-  been judged for IR with the tiles counted since top-r6.
-* Top-r7 misses setup at SS on the vector inputs by up to 37.3 ps and hold at SS by 0.3 ps on one
-  scan input inside the register block. 32 register clock pins are over the 60 ps clock slew limit
-  at TT, and 10 pins over the slew limit at SS. Two tiles sit 30 to 35 ps early against the top's
-  mean at SS, and flat timing across both levels misses setup at SS by 41.9 ps into tile 15.
-* Top-r7's hand-off folder was collected before the plain SDC files existed and holds the
-  committed SDC. Of the plain files, only the top's functional ones at SS and FF were written for
-  top-r7. No recorded run has yet collected the whole hand-off of the current flow.
-* The flow at the head of the repository differs from top-r7 in its tree and global-route stages
-  (a session per mode, clock leaves split again at global route), and no routed run has used them.
+* The DRC deck ran on 300 of the top's 1,500 windows and on 36 of the tile's 54 windows (release
+  1.0). Markers in the rules that stock blocks break too (217,004 at the top, 12,177 in the tile)
+  were not judged. The kit has no antenna rules.
+* Release 1.0's top misses setup at SS by up to 132.8 ps (236 endpoints, inside the reduction), hold
+  at FF by 11.2 ps on 44 SRAM address inputs and at TT by 2.8 ps on one scan input, the slew limit
+  on 162 pins at SS, and the clock slew limit at TT on one pin (63.3 ps). Flat timing across both
+  levels misses setup at SS by 231.0 ps. Its Liberty views carry that timing. The best top timing so
+  far, top-r7's, missed setup by 37.3 ps on the vector inputs.
+* Release 1.0's hand-off folder holds every view of both levels, with the plain SDC files for each
+  mode and corner (listed in ``runs/release-1.0.rst``). Flat timing reads those SDC files.

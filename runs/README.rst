@@ -186,10 +186,10 @@ are placed instances without taps and fill. tile-r3 was built again from a clean
      - 9,890 hold buffers at the tree, 170 at global route, 1,394 in the ECO round
    * - tile-r4
      - as tile-r3, the flow of ``b22ef08`` (a clean clone, ``make signoff``)
-     - GDS
-     - +40.1
+     - GDS; ``SIGNOFF PASS ssfe_tile`` under the release bars in release 1.0
+     - +40.1 (flow); +40.0 (sign-off)
      - 0
-     - +7.9 ps (flow, extracted)
+     - +7.9 ps at FF (flow, extracted, and sign-off)
      - none
      - 0 router violations
      - as tile-r3
@@ -202,6 +202,16 @@ are placed instances without taps and fill. tile-r3 was built again from a clean
      - none at global route
      - 0 after detailed route; 4,757 after the ECO round's route
      - 621 hold buffers, 241 slew buffers and 6 tile tap delay changes in the ECO round
+   * - top-r9
+     - as top-r8 to detailed route; the ECO stage of ``53e3c6d`` (every net routed again, 15 ps setup
+       margin); release 1.0
+     - GDS, sign-off of both levels, own checks, hand-off (``SIGNOFF FAIL samosa_det``)
+     - -132.8 (sign-off, SS); -44.9 before the round
+     - -10.85
+     - -11.2 ps at FF, 44 endpoints (sign-off)
+     - none at global route
+     - 0 after the ECO round's route (sign-off)
+     - 71,803 placed cells at the top (sign-off count); 865 new cells in the ECO round
 
 The records:
 
@@ -210,7 +220,7 @@ The records:
 * ``tile-signoff.rst``: the tile's run tile-r3 and its whole sign-off run.
 * ``top-clock.rst``: the top's clock trunk, from the stock tree (c1) to the taps and balance of top-r3, the spread of
   top-r4's gated branches, the balance of each branch (c6 to c12, scratch) and the clock leaves split at global route.
-* ``top-route.rst``: the top from synthesis to routing, runs top-r1 to top-r8, the post-route ECO's tests and the constraints of both modes in one session.
+* ``top-route.rst``: the top from synthesis to routing, runs top-r1 to top-r9, the post-route ECO's tests and the constraints of both modes in one session.
 * ``ecos.rst``: each timing mode in an OpenROAD session of its own, in the tree, global-route and ECO stages.
 * ``top-ir.rst``: the top's static IR drop, its cause and the power grid and feed points that followed.
 * ``own-checks.rst``: each of the project's own checks failing once on a bad input.
@@ -218,3 +228,4 @@ The records:
   reading order that matches sign-off, and the ECO round and tile tap balance tried on top-r7's database.
 * ``latency-trace.rst``: the workload's worst vector traced edge by edge on the RTL (``make latency-trace``), 54 cycles
   against the budget's 54 and the bound of 56.
+* ``release-1.0.rst``: the release run of commit ``b8764ba``, its verdicts, own checks and hand-off listing.

@@ -1,5 +1,5 @@
 =======================
-Top to routing, r1-r4
+Top to routing, r1-r9
 =======================
 
 The top runs top-r1 to top-r3 start from synthesis on the RTL of ``3684808`` (top-r1 on that of
@@ -743,18 +743,83 @@ the wires off the 265 nets left in violation and was still routing when this rec
 the clean-up has not converged on this database. The passes that stop improving, in the round's
 routing and in both clean-up tries, are the fault to find next.
 
+top-r9: the ECO round routing every net again
+=============================================
+
+top-r9 takes top-r8's databases up to the detailed route (``10_droute.odb``, 0 violations) in a fresh
+clone of ``b8764ba`` and runs the ECO stage of ``53e3c6d`` on 14 threads: the round as in top-r8, with
+15 ps of setup margin in place of 5, and every signal net's wires taken off before the round's
+detailed route (``eco_reroute all``), the clock nets with their non-default rules. The tile is
+tile-r4's. The first try of the stage was stopped 15 minutes into its route by the kernel's
+out-of-memory killer, when a text command beside it took 22 GB; the stage was run again from its
+start.
+
+The round's sessions repeated top-r8's: the tile taps balanced from -27.7..+29.0 ps to
+-3.8..+11.2 ps (predicted), 622 slew misses repaired (417 cells resized, 241 buffers), 142 cells
+resized and 11 pins swapped for setup to +15.0 ps on the session's view (r0 parasitics), 621 hold
+buffers, and 135 slew buffers in the shift session: 865 new cells and 1,899 changed nets. Its
+detailed route went 30,412, 3,630, 1,766, 67, 8, 8 and 0 violations after passes 0 to 6, in
+1 h 21 min, with no DRT-1231 stop; the clean-up session found nothing to do. So routing every
+net again ends clean where routing only the changed ones did not.
+
+Timing did not hold, though. The stage's own extraction after the round (``11_eco.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``eco``
+     - r0 (top-r8's route)
+     - r1 (every net routed again)
+   * - func setup
+     - -44.9 ps (TNS -0.42 ns)
+     - -132.8 ps (TNS -10.84 ns), ``u_reduction.difference_magnitude[2][17]_reg/D``
+   * - func hold
+     - -23.7 ps (TNS -3.28 ns)
+     - -11.2 ps (TNS -0.13 ns)
+   * - shift hold
+     - -13.8 ps
+     - -11.2 ps (TNS -13.9 ps)
+   * - slew
+     - 192 pins
+     - 162 pins
+
+The worst path, ``u_reduction.choice_select[0][1]_reg`` to ``difference_magnitude[2][17]``, was
+timed on both databases with the stage's own scripts: +56.9 ps on top-r8's route and -132.8 ps on
+top-r9's, with every cell and location the same. The net ``_13520_`` from ``_50022_`` (OAI22x1) to
+``place23636`` grew from 73.4 um (M2 32.3, M3 15.3, M4 25.8 um) to 118.8 um (M2 57.0, M3 59.9,
+M4 1.8 um), 14.7 fF to 23.6 fF, and the OAI22x1 took 251 ps in place of 134 ps; the fanout net of
+``place27430`` grew from 94.9 to 142.2 um. Over all nets the extracted capacitance rose by 2%
+(321.4 to 327.9 pF on the nets of both), so the route is about as long in all, but a few long
+nets on critical paths were detoured onto M2 and M3. A global route of ``10_droute.odb`` with all
+wires off, once without and once with the functional SDC read (as ``flow/droute.tcl`` does), gave
+the same guides for those nets (``_13520_`` 61.0 um, 58.1 of it on M4), so the detour is the
+detailed router's, not the guides'. Why the second detailed route of the same placement left the
+guides on these nets and the first did not was not found.
+
+Sign-off of top-r9, in the release run (``runs/release-1.0.rst``): setup -132.8 ps at SS (236
+endpoints, TNS -10.85 ns); hold -11.2 ps at FF (44 endpoints, SRAM address inputs) and -2.8 ps at
+TT (one scan input); slew 162 pins at SS (worst ``place25407/A``, 0.547 ns against 0.32 ns, a
+buffer of the tile broadcast nets); clock slew at TT 63.3 ps on one pin (top-r7: 82.0 ps on 32);
+port skew, IR drop, routing, DRC, LVS and the logic checks pass. The project's clock tree check
+passes for the first time: the tiles sit at -21.5 to +14.1 ps from the top's mean at SS and -9.4 to
++11.9 ps at FF (top-r7: -34.7 to +28.5 ps at SS), so the round's tap balance held through the
+new route. Flat timing fails with the setup miss (-231.0 ps at SS, 333 endpoints) and hold at FF
+(-11.2 ps, 45 endpoints).
+
 What is open
 ============
 
-top-r7 routes clean, and its ECO round took hold from -43.4 ps (top-r6, FF) to a pass at FF and TT,
-setup from -67.9 to -37.3 ps and the slew misses from 222 to 10. What is left, in the order of the
-next run:
+The best signed-off timing of the top is still top-r7's (setup -37.3 ps at SS, 10 slew misses). The
+round of top-r7 routed only the changed nets and ended clean; the same kind of round on top-r8's
+route stopped on DRT-1231 and held thousands of violations, and routing every net again on top-r9
+ended clean but detoured critical nets (setup -132.8 ps, 162 slew misses). What is left, in the
+order of the next run:
 
-- the tree and global-route stages of ``bae8c9e``: a session per mode, and the clock leaves split
-  on the routed estimate, which took the clock pins over 60 ps at TT from 81 to 1 on that estimate,
-- the port delays' reference in the ECO's sessions, read before the SPEF (the vector inputs read
-  -8.6 ps in the flow and -37.3 ps at sign-off), and a second ECO round,
-- the tiles' arrivals at SS (two tiles 30 to 35 ps early in the own check), which flat timing shows
-  as a setup miss into tile 15,
+- a round that routes the changed nets on their incremental global route and keeps every other
+  wire (``global_route -start_incremental`` and ``-end_incremental`` around the legalization), to
+  be judged at its first passes against top-r8's stalls; or a second round on top-r9's clean route
+  that only sizes and swaps threshold voltage, which needs no new routing for a swap,
 - chains stitched along the clock branches, since most of the tree's hold buffers are scan inputs
-  between registers on different branches.
+  between registers on different branches (not changed since top-r7),
+- the tile SDC's clock port drive (BUFx2, where the trunk drives a BUFx12), which only the clock
+  tree check corrects so far.

@@ -7,27 +7,20 @@ LDPC decoder. It is hardened on ASAP7 as two levels: the path tile `ssfe_tile`, 
 placed 16 times, and the top `samosa_det`, which holds the spine logic, eight 256x64 SRAMs for the
 R factors and the tiles.
 
-![Top after detailed route and its ECO round, run top-r7: SRAMs at the west end, two mirrored rows of eight tiles, spine logic between them](runs/samosa_det_routed_r7.png)
+![Top of release 1.0 (run top-r9) after detailed route and its ECO round: SRAMs at the west end, two mirrored rows of eight tiles, spine logic between them](runs/samosa_det_routed_r9.png)
 
-**Status: not signed off.** The last `make signoff` from a clean checkout (run top-r6, commit
-`cde6c67`, 3 h 31 min on 10 threads) rebuilt both levels to GDS and ran sign-off, the own checks and
-the hand-off. The tile passes (`SIGNOFF PASS ssfe_tile`, the same figures as tile-r3). The top was
-then routed again with a new clock balance and taken through the ECO stage's first repair round
-(run top-r7, on top-r6's tile). Its sign-off passes routing, static IR drop (1.47% VDD, 1.27% VSS
-against 2%), port skew, equivalence, RTL match, structure, crossings, constraints, LVS, gate-level
-simulation and power. Setup (-37.3 ps at SS, on the vector input ports), one hold endpoint (-0.3 ps at
-SS), clock slew (82.0 ps at TT on 32 pins) and 10 slew misses stay open in `signoff/pending`, where
-each stands with its figure. Of the own checks, the four-state run, scan shift, SLVT share, channels
-and the placed-flow checks pass, and the clock tree and flat timing fail. The flow at the head of the
-repository was run again from a clean clone (run top-r8, `make signoff SIGNOFF_FLAGS=--release` at
-`b22ef08`). Its tile repeats tile-r3, and its top routed clean through detailed route with the
-leaves split at global route, parasitics read before the constraints in every session after the tree,
-and the tile taps balanced again on extracted wires in the ECO round. That round's routing restarted
-three times on DRT-1231 (a scan pin without an access point) and left 4,757 violations, and its
-clean-up session stopped on the same error, so top-r8 ended in the ECO stage without a sign-off. Its
-round's routed database, timed by the flow before the clean-up, read setup -22.8 ps with the vector
-inputs repaired, hold -10.2 ps and 2 slew misses (`runs/top-route.rst`). The best signed-off top
-stays top-r7.
+**Release 1.0: the tile is signed off, the top is not.** Release 1.0 is commit `b8764ba`, run as
+`make signoff SIGNOFF_FLAGS=--release` in a clean clone of it, with the stage databases of top-r8's
+clone wherever their inputs' content was unchanged (run top-r9 and tile-r4, `runs/release-1.0.rst`).
+`SIGNOFF PASS ssfe_tile` under the release bars. The top ends `SIGNOFF FAIL samosa_det`: it passes
+routing, DRC, LVS, static IR drop, port skew, equivalence, RTL match, structure, crossings,
+constraints, gate-level simulation and power, and fails setup (-132.8 ps at SS), hold (-11.2 ps at
+FF on SRAM address inputs, -2.8 ps at TT on one scan input), slew (162 pins at SS) and clock slew
+(63.3 ps at TT on one pin against 60). Of the own checks, the four-state run, scan shift at both
+levels, SLVT share, channels and the clock tree pass, and flat timing fails. The top's ECO round of
+this commit routes every net again, which ended clean but detoured nets on critical paths; the best
+top timing so far is top-r7's (setup -37.3 ps, 10 slew misses, clock slew 82.0 ps), from a round that
+routed only the changed nets (`runs/top-route.rst`).
 
 **RTL freeze.** The RTL is frozen at commit `3684808`. The outlines derived from it are a tile of
 81.648 x 51.840 um (core at 58% of the synthesized scan cells, 1.6:1) and a top of
@@ -38,26 +31,29 @@ stays top-r7.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Core clock 1.111 ns, setup at SS | tile +40.0 ps (sign-off); top -37.3 ps (sign-off, 113 endpoints, TNS -1.11 ns, vector inputs) | tile-r3, top-r7 |
-| Hold at FF, 8 ps uncertainty | tile +7.9 ps (sign-off); top passes at FF and TT, -0.3 ps at SS on one scan input (sign-off) | tile-r3, top-r7 |
+| Core clock 1.111 ns, setup at SS | tile +40.0 ps (sign-off); top -132.8 ps (sign-off, 236 endpoints, TNS -10.85 ns, reduction); best top -37.3 ps (113 endpoints, vector inputs) | tile-r4 and top-r9 (release 1.0); top-r7 |
+| Hold at FF, 8 ps uncertainty | tile +7.9 ps (sign-off); top -11.2 ps at FF on 44 SRAM address inputs, -2.8 ps at TT on one scan input (sign-off); best top: passes at FF and TT, -0.3 ps at SS | tile-r4 and top-r9 (release 1.0); top-r7 |
 | Register-port clock 5 ns, asynchronous | crossings pass at both levels; register-port port skew 1.9 ps | tile-r3, top-r6 |
-| Port budgets: vector 722 ps, R 500 ps, LLR 444 ps, register port 2 ns | port skew passes (within 55.6 ps at SS); vector inputs miss setup by up to 37.3 ps | top-r7 |
+| Port budgets: vector 722 ps, R 500 ps, LLR 444 ps, register port 2 ns | port skew passes (34.1 ps at SS against 55.6 ps); the port paths are not among the setup misses | top-r9 |
 | One vector per 8 cycles | 8.00 cycles per vector | bench, test=workload |
 | Last LLR within 56 cycles | 54 cycles, worst vector | bench, test=workload |
 | Recursion of exactly 4 cycles | 4 cycles, by the tile's schedule | tile bench, all runs |
 | Tile utilization 58%, 1.6:1 | core sized at 58% of the synthesized scan cells, 1.59:1; 64.7% after the tree, hold buffers and repair (sign-off) | tile-r3 |
 | Top channels at most 10 um | 9.632 um (SRAM), 4.32 um (between tiles) | top-p4, `check-channels` |
 | SLVT at most 25% of cells per level | 0% at both levels | tile-p3, top-p4, `check-vt` |
-| Static IR drop 3% (top 2%, tile 1%) | tile 0.31%, fed at its M6 pins; top 1.47% VDD, 1.27% VSS, fed over 20 um bump pads | tile-r3, top-r7 |
-| Tile clock | insertion 186.3 ps at SS with the trunk's BUFx12 drive (own check); skew 17.7 ps, port skew 9.0 ps (sign-off) | top-r7, tile-r3 |
-| Top clock | insertion 610.1 ps at SS; tiles' registers -34.7 to +28.5 ps from the mean (own check, limit 30 ps); clock slew 82.0 ps at TT on 32 pins against 60 | top-r7 |
+| Static IR drop 3% (top 2%, tile 1%) | tile 0.31%, fed at its M6 pins; top 1.55% VDD, 1.25% VSS, fed over 20 um bump pads | tile-r4, top-r9 |
+| Tile clock | insertion 186.3 ps at SS with the trunk's BUFx12 drive (own check); skew 17.7 ps, port skew 9.0 ps (sign-off) | top-r9, tile-r4 |
+| Top clock | insertion 606.0 ps at SS; tiles' registers -21.5 to +14.1 ps from the mean at SS, -9.4 to +11.9 ps at FF (own check, limit 30 ps); clock slew 63.3 ps at TT on one pin against 60 (sign-off) | top-r9 |
 | About 338,000 cells placed | 342,415 (16 x 17,903 + 55,967) | tile-p3, top-p4 |
 | Bit-exact against the reference model | all 12 top and 5 tile runs pass | bench |
 | Coverage, lines and branches | tile 100% and 100%; top 100% and 99.6% | `make ci` |
+| Power (sustained workload, TT) | 119.5 mW for the top with its 16 tiles (4.619 mW each) and 8 SRAMs, 100% of 240,310 pins annotated; tile 4.619 mW, 100% of 67,517 pins (sign-off) | top-r9, tile-r4 |
 
-The tile figures come from the flow of commit `934341d` (reruns with the flows of `7fa3b6a` and
-`cde6c67` gave the same sign-off figures). The top's come from run top-r7: the flow of `f0c9b11` to
-the detailed route and the ECO stage of `80272e4`, on top-r6's tile. All are on the RTL of `3684808`.
+The release figures come from release 1.0 (commit `b8764ba`, `runs/release-1.0.rst`): the tile of
+tile-r4 (the flow of `b22ef08`, with the same sign-off figures as tile-r3), and the top of top-r9 (the
+flow of `b22ef08` to the detailed route, the ECO stage of `53e3c6d`). The best top figures, where
+named, come from top-r7: the flow of `f0c9b11` to the detailed route and the ECO stage of `80272e4`.
+All are on the RTL of `3684808`.
 
 The runs are described in `runs/README.rst`.
 
@@ -114,23 +110,29 @@ thread count.
 
 ## Known open items
 
-- The top misses setup by 37.3 ps on the vector input ports after its ECO round (top-r7, sign-off).
-  Those paths carry about 300 ps of hold buffers. The flow's own timing read them 29 ps better than
-  sign-off because its sessions picked the port delays' reference register before the parasitics
-  were read; read after the SPEF, the flow equals sign-off (`runs/port-reference.rst`). The flow now
-  reads them first, and top-r8's ECO repaired the inputs on that view, but no sign-off has judged it
-  yet. One scan input misses hold by 0.3 ps at SS.
-- The ECO round's detailed route on top-r8 stopped three times with DRT-1231 on scan pins of
-  untouched flops, each retry routed the round from its first pass again, and the clean-up session,
-  which has no retry, stopped the stage on it. Its cause is not known.
-- Clock slew is 82.0 ps at TT on 32 register clock pins of the LLR output rows, against 60 ps. The
-  global-route stage now splits the leaves that are slow on the routed estimate, which on top-r7's
-  placement took the pins over 60 ps on that estimate from 81 to 1 (`runs/top-clock.rst`). top-r8
-  is the first routed run with that stage.
-- 10 pins miss the slew limit at SS after the ECO round (222 on top-r6).
-- Two tiles sit 30 to 35 ps early against the top's mean at SS (own clock tree check, top-r7), and
-  flat timing misses setup by 41.9 ps into tile 15. The ECO round now moves each tile tap by delay
-  buffers on extracted wires (top-r8: -27.7 to +29.0 ps before, -3.8 to +11.2 ps predicted after).
+- Setup: release 1.0's top misses by 132.8 ps at SS (top-r9, 236 endpoints, reduction paths), because
+  its ECO round routes every net again and the detailed router detoured nets on critical paths (one
+  net from 73 to 119 um, mostly onto M2 and M3, on the same placement and global-route guides). The
+  best top figure is top-r7's -37.3 ps on the vector inputs, whose round routed only the changed
+  nets. That kind of round stopped on DRT-1231 on top-r8's route, at scan pins of flops whose
+  neighbours had not moved, and held thousands of violations; its cause is not known. Neither
+  routing of the ECO round holds timing on the top yet (`runs/top-route.rst`, top-r7 to top-r9).
+- Hold: -11.2 ps at FF on 44 SRAM address inputs and -2.8 ps at TT on one scan input (release 1.0).
+  top-r7 passed at FF and TT and missed by 0.3 ps at SS.
+- Slew: 162 pins over the limit at SS in release 1.0, on the nets that the round's route detoured
+  (top-r7: 10).
+- Clock slew: 63.3 ps at TT on one register clock pin against 60 ps (release 1.0; top-r7: 82.0 ps on
+  32 pins). The leaves split on the routed estimate at global route took most of the pins under the
+  limit.
+- Flat timing fails with the top's setup and hold misses (-231.0 ps at SS, -11.2 ps at FF). The own
+  clock tree check passes since the ECO round balances the tile taps on extracted wires (tiles -21.5
+  to +14.1 ps at SS).
+- The scan chains are stitched by slab, not along the clock branches, which is why most of the
+  tree's hold buffers serve scan inputs (design review C2).
+- The tile SDC's clock port keeps a BUFx2 driving cell where the top's trunk drives a BUFx12; only
+  the clock tree check uses the BUFx12 (design review C4).
+- The early run of the synthesized top cannot judge the scan ports' functional bounds (a 'tool:'
+  row in `signoff/pending`).
 - The top's hold repair at global route runs on placement parasitics, because on global-route
   parasitics it did not end within 40 minutes (2,235 endpoints).
 - One control mutant survives at the top: the tile's leaf register enable held open, which changes
