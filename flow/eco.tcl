@@ -68,11 +68,20 @@ for {set round 1} {$round <= $eco_rounds && [llength $found]} {incr round} {
   session 11_eco_repair_r${round}_shift flow/eco_repair.tcl ECO_MODE=shift ECO_FOUND=[kinds $found shift] ECO_SPEF=$spef \
     ECO_DB=$out/11_eco_r${round}_func.odb ECO_OUT=$out/11_eco_r${round}_shift.odb
 
-  # legalize and route again against the round's source database
-  set text [session 11_eco_route_r$round flow/eco_route.tcl ECO_SOURCE_DB=$round_db ECO_DB=$out/11_eco_r${round}_shift.odb \
-    ECO_OUT=$out/11_eco_r$round.odb]
-  foreach {- line} [regexp -all -line -inline {^eco route: (.*)$} $text] {
-    say "eco round $round: $line"
+  # Legalize and route again against the round's source database. A route that stops on a pin without an
+  # access point writes its database with that pin's net unrouted, and a new session goes on from it.
+  set routing $out/11_eco_r${round}_shift.odb
+  for {set try 1} {1} {incr try} {
+    set text [session 11_eco_route_r${round}_$try flow/eco_route.tcl ECO_SOURCE_DB=$round_db ECO_DB=$routing \
+      ECO_OUT=$out/11_eco_r$round.odb]
+    foreach {- line} [regexp -all -line -inline {^eco route: (.*)$} $text] {
+      say "eco round $round: $line"
+    }
+    if {![regexp -line {^eco route: stopped} $text]} break
+    if {$try == 4} {
+      error "eco: the round's route stopped on pins without access points in four sessions"
+    }
+    set routing $out/11_eco_r$round.odb
   }
   file delete $out/11_eco_r${round}_func.odb $out/11_eco_r${round}_shift.odb
 

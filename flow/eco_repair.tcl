@@ -83,7 +83,8 @@ if {"electrical" in $::env(ECO_FOUND)} {
 # (setup -44.2 ps before the round, -93.0 ps after).
 if {$mode eq "func"} {
   repair_setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -sequence vt_swap
-  repair_setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -skip_gate_cloning -skip_buffering
+  repair_setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -skip_gate_cloning -skip_buffering \
+    -skip_buffer_removal
 }
 repair_timing -hold -hold_margin $eco_hold_margin_ps
 

@@ -96,7 +96,9 @@ check_placement -verbose
 global_connect
 
 # Take the wires off the nets whose pins changed or moved, and off the nets that the repair left without
-# wires (a move that the resizer tried and undid destroys them).
+# wires (a move that the resizer tried and undid destroys them). A session that goes on from a stopped one
+# routes only the nets without wires.
+set resume [expr {$::env(ECO_DB) eq $::env(ECO_OUT)}]
 set changed 0
 set added 0
 set bare 0
@@ -104,7 +106,10 @@ set routed {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set name [$net getName]
-  if {![dict exists $shapes $name]} {
+  if {$resume} {
+    if {[$net getWire] ne "NULL" || [$net getITermCount] + [$net getBTermCount] < 2} continue
+    incr bare
+  } elseif {![dict exists $shapes $name]} {
     incr added
   } elseif {[dict get $shapes $name] ne [net_shape $net]} {
     incr changed
@@ -157,42 +162,41 @@ dict for {net boxes} $kept {
 }
 puts "eco route: [llength $routed] nets routed globally, [dict size $kept] nets keep their wires and guides"
 
-# Route in detail, and where the router stops on a pin without an access point (DRT-1231), take the
-# wires off that pin's net and run the step again, three times at most.
+# Route in detail. Where the router stops on a pin without an access point (DRT-1231), take the wires off
+# that pin's net, write the database and leave the rest to a new session, which routes the nets without
+# wires. On top-r10b a retry in the same session read 8,756 violations after its first pass, where a new
+# session with the same net unrouted passed the stop without it.
 proc route_step {step args} {
   global block out
-  for {set try 1} {1} {incr try} {
-    set start [clock seconds]
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $out/reports/11_eco_route_drc.rpt -verbose 1 {*}$args} message]
-    set text [utl::teeStringEnd]
-    set counts [lmap {- count} [regexp -all -inline {Number of violations = (\d+)} $text] {set count}]
-    puts "eco route: $step, try $try, [expr {[clock seconds] - $start}] s, violations after each pass: $counts"
-    if {!$failed} {
-      return
-    }
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-    if {![llength $pins]} {
-      error "eco: detailed route failed: $message"
-    }
-    if {$try == 3} {
-      error "eco: detailed route still without access points after three tries"
-    }
-    foreach {- pin} $pins {
-      set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL"} {
-        set iterm [$block findITerm [string map {\\ {}} $pin]]
-      }
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "eco: detailed route found no access point on $pin, which is on no net"
-      }
-      set wire [[$iterm getNet] getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      puts "eco route: $step stopped on DRT-1231 at $pin; the wires of [[$iterm getNet] getName] taken off"
-    }
+  set start [clock seconds]
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $out/reports/11_eco_route_drc.rpt -verbose 1 {*}$args} message]
+  set text [utl::teeStringEnd]
+  set counts [lmap {- count} [regexp -all -inline {Number of violations = (\d+)} $text] {set count}]
+  puts "eco route: $step, [expr {[clock seconds] - $start}] s, violations after each pass: $counts"
+  if {!$failed} {
+    return
   }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {![llength $pins]} {
+    error "eco: detailed route failed: $message"
+  }
+  foreach {- pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $pin]]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: detailed route found no access point on $pin, which is on no net"
+    }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "eco route: stopped in the $step step on DRT-1231 at $pin; the wires of [[$iterm getNet] getName] taken off"
+  }
+  write_db $::env(ECO_OUT)
+  exit
 }
 
 # Route the nets without wires first, in the router's first two passes. While other nets have wires, those
@@ -226,8 +230,9 @@ foreach net $blind {
 puts "eco route: [llength $blind] nets with a pin without an access point, their wires taken off"
 
 # Name the last pass again, because the router keeps the one that the step before set. The step ends after
-# 24 passes, because a stalled count does not fall later in the same session (a tile test round held 160
-# from its sixth pass to its 64th), and the clean-up session that follows clears what is left.
-route_step "violations" -droute_end_iter 24
+# eight passes, because a stalled count does not fall later in the same session (a tile test round held 160
+# from its sixth pass to its 64th, top-r10b held 948 at about 15 minutes a pass), and the clean-up session
+# that follows clears what is left.
+route_step "violations" -droute_end_iter 8
 
 write_db $::env(ECO_OUT)

@@ -32,8 +32,10 @@ report_stage 9_groute_before_repair global_routing
 # repair on the routed estimate, then hold in the functional mode
 # A wider hold margin here does not pay: at 25 or 30 ps it put 2,100 to 3,100 more buffers in the tile and
 # global routing overflowed.
+# Setup repair keeps the buffers, because its buffer removal took out the slew buffers that design repair
+# had just placed (top-s2: 175 placed for slew, 116 removed, 177 pins left over their limit).
 repair_design
-repair_setup -setup_margin $route_setup_margin_ps -repair_tns 100
+repair_setup -setup_margin $route_setup_margin_ps -repair_tns 100 -skip_buffer_removal
 # Repair hold on placement parasitics where the level asks for it, because the top's thousands of
 # hold buffers each rerouted incrementally took over 40 minutes without an end.
 if {$route_hold_parasitics ne "global_routing"} {

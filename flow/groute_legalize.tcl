@@ -27,8 +27,8 @@ global_route -start_incremental
 repair_design
 
 # Close setup and hold once more on the routed estimate of the legal placement, so that detailed routing
-# starts with both met.
-repair_setup -setup_margin $route_setup_margin_ps -repair_tns 100
+# starts with both met. The slew buffers stay, as in the stage's first repair.
+repair_setup -setup_margin $route_setup_margin_ps -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement
 global_route -end_incremental

@@ -119,9 +119,9 @@ set eco_tile_balance_ps 15
 
 # routing
 set route_adjustment 0.25
-# Setup is repaired on the routed estimate with 10 ps more than at the tree, the difference between that
-# estimate and extraction on top-r8 (-35.3 against -44.9 ps).
-set route_setup_margin_ps 20
+# Setup is repaired on the routed estimate with 35 ps, the difference between that estimate and extraction
+# on top-r10 (+12.2 against -18.1 ps) and 5 ps more.
+set route_setup_margin_ps 35
 set route_hold_parasitics placement
 set port_hold_margin_ps 0
 # Fill takes every threshold voltage's filler, because a row beside an SLVT cell (site implant SLVTN) takes
