@@ -164,8 +164,7 @@ puts "eco route: [llength $routed] nets routed globally, [dict size $kept] nets 
 
 # Route in detail. Where the router stops on a pin without an access point (DRT-1231), take the wires off
 # that pin's net, write the database and leave the rest to a new session, which routes the nets without
-# wires. On top-r10b a retry in the same session read 8,756 violations after its first pass, where a new
-# session with the same net unrouted passed the stop without it.
+# wires. On top-r10b a new session with that net unrouted passed the point where the first one stopped.
 proc route_step {step args} {
   global block out
   set start [clock seconds]
