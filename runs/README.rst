@@ -248,6 +248,16 @@ are placed instances without taps and fill. tile-r3 was built again from a clean
      - none
      - not routed
      - 3,849 hold buffers at the tree; 1,349 SLVT (1.85%); 177 slew misses at global route
+   * - top-s2b
+     - as top-s2, setup repair at global route keeps the slew buffers, route setup margin 35 ps
+       (scratch, global route again from top-s2's tree)
+     - global route
+     - +33.6 (global route)
+     - 0
+     - +10.0 ps (global route)
+     - none
+     - not routed
+     - 2,823 SLVT (3.88%); 1 slew miss at global route (100.08 ps against 100 ps)
    * - top-r10
      - the flow of ``b1a7a49``: chains by clock gate, SLVT setup swaps, global route closed on its
        estimate, ECO round of the changed nets; tile-r5; from an empty folder, 10 threads
@@ -278,6 +288,6 @@ The records:
   reading order that matches sign-off, and the ECO round and tile tap balance tried on top-r7's database.
 * ``latency-trace.rst``: the workload's worst vector traced edge by edge on the RTL (``make latency-trace``), 54 cycles
   against the budget's 54 and the bound of 56.
-* ``top-closure.rst``: the causes of release 1.0's top misses and their fixes, runs tile-r5, top-r8b, top-s1, top-s2
-  and top-r10.
+* ``top-closure.rst``: the causes of release 1.0's top misses and their fixes, runs tile-r5, top-r8b, top-s1, top-s2,
+  top-s2b and top-r10, and the ECO route's DRT-1231 stops read on top-r10b.
 * ``release-1.0.rst``: the release run of commit ``b8764ba``, its verdicts, own checks and hand-off listing.

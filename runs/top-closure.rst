@@ -322,12 +322,68 @@ DRC, LVS, routing, IR, equivalence, the logic checks and power pass. No SRAM inp
 misses. The flat timing's worst path is a broadcast into a tile, 26.2 ps worse than the top reads
 on the tile's views, the gap of the tile views and the edges at the tile pins above.
 
+Slew buffers at global route
+============================
+
+top-s2's global route ended with 177 pins over their slew limit, among them tile inputs at up to
+463 ps against 100 ps. The stage's log gives the cause: design repair placed 175 buffers for slew,
+and the setup repair right after it removed 116 buffers.
+
+::
+
+    [INFO RSZ-0038] Inserted 175 buffers in 140 nets.
+    [INFO RSZ-0059] Removed 116 buffers.
+    timing 9_groute: setup WNS -8.5 ps, TNS -12.6 ps
+
+On a fresh global route of top-s2's database, design repair alone took the 112 misses (109 of them
+tile pins, worst 267 ps) to none with 155 buffers. Both setup repairs at global route, and the ECO
+round's sizing, now keep every buffer (``-skip_buffer_removal``). The top's setup margin at global
+route is now 35 ps, top-r10's difference between that estimate and extraction (+12.2 against
+-18.1 ps) and 5 ps more. Run again from top-s2's tree with both changes (top-s2b, 4 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - End of global route
+     - top-s2
+     - top-s2b
+   * - Setup at SS, hold at FF
+     - -8.5 ps, +9.9 ps
+     - +33.6 ps, +10.0 ps
+   * - Pins over their slew limit
+     - 177, worst 463 ps against 100 ps
+     - 1, 100.08 ps against 100 ps
+   * - SLVT cells
+     - 1,349 (1.85%)
+     - 2,823 (3.88%)
+
+DRT-1231 in the ECO route
+=========================
+
+Three probes on top-r10b's repaired database (the round with the slew margin off) narrowed the stop
+at ``u_issue_ctrl.bc_vector[175]_reg/SE``:
+
+- Its net (``net29288``, the scan enable of 82 broadcast registers) is not among the 521 nets that
+  the round routes again. It keeps its wires and its shape, driver and loads unchanged.
+- A ``pin_access`` run in the routing session, after legalization, gave every one of the 216,043
+  standard-cell pins on nets that keep their wires the same preferred access point as the first
+  route. With that pin access written before the global route, and ``detailed_route
+  -no_pin_access``, the route still stopped on the same pin at 20% of its first pass.
+- A new session that took that net's wires off before routing passed the point of the stop (470
+  violations at 20%, 4,237 at 60% of the first pass, stopped there). The high count of the first
+  pass also comes in a new session, so it is not what the retry in the same session added.
+
+The stop thus comes from a wire that the net keeps, not from the pin's access points, and the
+router's reason inside its first pass was not found. An ECO route that stops on DRT-1231 now takes
+that net's wires off, writes its database and ends, and a new routing session goes on from it,
+routing only the nets without wires, up to four sessions. The repair step after the changed nets'
+passes ends after eight passes, since top-r10b held 948 violations at about 15 minutes a pass, and
+the clean-up session takes what is left.
+
 What is open
 ============
 
-- The ECO round: it stops on DRT-1231 at ``u_issue_ctrl.bc_vector[175]_reg/SE`` in both the
-  stage's round and top-r10b, and its retry routes the changed nets into about 28,000 violations.
-  Without a working round the top keeps 4 setup misses, 2 hold misses and 120 slew misses.
-- The tile views' input limit at the top (top-s2: 177 slew misses at global route).
+- The ECO round's route of top-r10 stopped on DRT-1231 at ``u_issue_ctrl.bc_vector[175]_reg/SE``,
+  in the stage's round and in top-r10b. The new-session retry has not yet run in a whole round.
 - Release 1.1 from an empty build folder (design review R9) was not run.
 - The own checks scan shift, clock tree and channels, and the hand-off, were not run on top-r10.
