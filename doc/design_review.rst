@@ -264,21 +264,22 @@ finding that is not fixed says so, with its reason.
      - high
      - The round routes only the nets whose pins changed or moved. Nets are compared by footprint, so
        a threshold-voltage swap keeps its wires, and the changed nets are routed in the router's first
-       two passes before it repairs. A DRT-1231 stop takes the named net's wires off and routes again,
-       three times at most. Global routing on a routed database routes only the nets without wires and
-       keeps every other guide, so top-r8's stops did not come from the guides; in a tile test the
-       stop was on a flop one row from a new hold buffer.
-     - ``runs/eco-reroute.rst``; top-r10 (``runs/top-closure.rst``). Not settled: top-r10's round
-       stopped on DRT-1231 at a broadcast register's scan enable pin, as top-r8's did, and had no
-       result in its session
+       two passes before it repairs. A DRT-1231 stop takes the named net's wires off, writes the
+       database, and a new session routes the nets without wires, four sessions at most. The stop
+       comes from a wire that an untouched net keeps: on top-r10b the net was not among those routed
+       again and every kept pin had the first route's access point, and a new session with that net
+       unrouted passed the stop. Its cause inside the router was not found.
+     - ``runs/eco-reroute.rst``; ``runs/top-closure.rst`` (DRT-1231 in the ECO route); the release
+       run
    * - R2
      - Detailed routing started with setup at -35.3 ps and hold at -30.5 ps on the routed estimate,
        and the ECO round then had 865 cells to fit into a routed top (top-r8, top-r9).
      - high
-     - Global route repairs setup with 10 ps more margin than the tree, the estimate-to-extraction
-       difference of top-r8, and after legalization repairs setup and hold again on the routed
-       estimate.
-     - top-r10: +12.2 ps and hold +9.7 ps at the end of global route
+     - Global route repairs setup with a margin of 35 ps on the top, top-r10's difference between
+       that estimate and extraction and 5 ps more, and after legalization repairs setup and hold
+       again on the routed estimate.
+     - top-r10: +12.2 ps and hold +9.7 ps at the end of global route, -18.1 ps extracted; top-s2b:
+       +33.6 ps and +10.0 ps
    * - R3
      - SLVT was unused at both levels, where the specification allows 25% of each level's cells.
      - medium
@@ -334,9 +335,11 @@ finding that is not fixed says so, with its reason.
      - The tile's views give each input constraint and the clock insertion as one value taken at ideal
        edges, and the top gave the tile's broadcast inputs edges of 300 to 1,100 ps at SS. The views
        are now taken at the top's edges (100 ps for data in the slow and typical views, the taps' edge
-       at the clock pin) and carry the 100 ps as each input's limit. Not finished: top-s2's global
-       route left 177 slew misses, tile pins among them.
-     - ``runs/top-closure.rst`` (Tile views and the edges at the tile pins); flat timing check
+       at the clock pin) and carry the 100 ps as each input's limit. top-s2's global route left 177
+       slew misses, tile pins among them, because setup repair removed 116 of the buffers that
+       design repair had placed for slew; setup repair now keeps every buffer (top-s2b: 1 miss).
+     - ``runs/top-closure.rst`` (Tile views and the edges at the tile pins, Slew buffers at global
+       route); flat timing check
    * - R9
      - Release 1.0 was built from stage databases of other clones, on two thread counts.
      - medium
