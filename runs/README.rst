@@ -270,6 +270,25 @@ are placed instances without taps and fill. tile-r3 was built again from a clean
      - 0 after detailed route (sign-off)
      - 64,398 placed cells (release 1.0: 71,803); hold buffers 3,745 at the tree and 631 at global
        route (top-r8 and top-r9: 9,893 and 805); 295 SLVT (0.5%); 120 slew misses at SS
+   * - tile-r6
+     - the flow of ``507c64b`` from an empty folder, 10 threads (release 1.1's candidate)
+     - GDS; the ECO stage found no miss
+     - +28.8 (global route); +35.5 (extracted)
+     - 0
+     - +8.1 ps at FF (extracted)
+     - none
+     - 0 after detailed route
+     - 19,714 placed cells (release 1.0: 19,712 in tile-r5's flow); 1,618 hold buffers; no SLVT
+   * - top-r11
+     - the flow of ``507c64b`` on tile-r6, from an empty folder, 10 threads (release 1.1's candidate)
+     - ECO round
+     - +35.0 (global route); -63.7 (extracted, before the ECO round)
+     - -2.107
+     - +10.0 ps (global route); -3.3 ps at FF (extracted)
+     - none
+     - 0 after detailed route
+     - hold buffers 3,818 at the tree and 365 at global route; 1,909 SLVT (2.63%); 37 slew misses
+       extracted
 
 The records:
 

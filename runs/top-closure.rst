@@ -380,6 +380,49 @@ routing only the nets without wires, up to four sessions. The repair step after 
 passes ends after eight passes, since top-r10b held 948 violations at about 15 minutes a pass, and
 the clean-up session takes what is left.
 
+tile-r6 and top-r11 from an empty folder
+========================================
+
+tile-r6 and top-r11 are one ``make -j2 signoff NUM_THREADS=10 SIGNOFF_FLAGS=--release`` of
+``507c64b`` in a fresh clone with an empty build folder, started at 05:50 UTC, so the flow of every
+change above, release 1.1's candidate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - tile-r6
+     - top-r11
+   * - Detailed placement
+     - +81.5 ps
+     - +11.2 ps
+   * - Clock tree (setup at SS, hold at FF)
+     - +46.8 ps, +9.7 ps, 1,232 hold buffers
+     - +4.4 ps, +7.8 ps, 3,818 hold buffers, 19 SLVT
+   * - Global route, before repair
+     - -9.9 ps, hold +8.1 ps
+     - -142.5 ps, hold -9.8 ps
+   * - Global route, end
+     - +28.8 ps, +10.0 ps, 379 hold buffers
+     - +35.0 ps, +10.0 ps, 365 hold buffers, 1,909 SLVT (2.63%), no slew miss
+   * - Detailed route
+     - 4,799, 870, 598, 57, 14, 14, 0 violations
+     - 29,811, 2,895, 1,334, 37, 10, 10, 0 violations (2 hours)
+   * - ECO stage, extracted (r0)
+     - setup +35.5 ps, hold +8.1 ps, no slew miss: passes unchanged
+     - setup -63.7 ps (TNS -2.11 ns), hold -3.3 ps, 37 slew misses
+
+top-r11's worst paths after detailed route are broadcasts into the tiles at the ends of the rows,
+``g_tile[15].u_tile/bc_vector[97]`` at -63.7 ps, then tiles 7 and 0. On the global-route estimate
+the same stage read +35.0 ps, so the estimate-to-extraction difference on these paths grew from
+top-r10's 30 ps (on the reduction) to 99 ps. Its cause was not read in this session.
+
+The ECO round repaired on the extracted parasitics: 187 buffers for slew (186 pins under the 15%
+margin), 165 threshold-voltage swaps for setup (+15.3 ps on its estimate, no sizing needed) and 60
+hold buffers. Its route took the 493 changed and new nets in two passes (2,710 and 185 violations,
+1,662 s) without a DRT-1231 stop, and the repair step held 185 violations from its fourth pass to
+its eighth (1,655 s). The clean-up session took the wires off the 180 nets named in them.
+
 What is open
 ============
 
