@@ -278,7 +278,7 @@ are placed instances without taps and fill. tile-r3 was built again from a clean
      - +8.1 ps at FF (extracted)
      - none
      - 0 after detailed route
-     - 19,714 placed cells (release 1.0: 19,712 in tile-r5's flow); 1,618 hold buffers; no SLVT
+     - 19,714 placed cells (tile-r5: 19,712); 1,618 hold buffers; no SLVT
    * - top-r11
      - the flow of ``507c64b`` on tile-r6, from an empty folder, 10 threads (release 1.1's candidate)
      - ECO round
