@@ -106,8 +106,9 @@ set hold_margin_ps 10
 # One repair round, because a round routes the top again through the detailed router's whole first pass
 # (over 47 minutes to 70% on 8 threads in the first detailed route of the top).
 set eco_rounds 1
-# Setup is repaired with room for the new routes of the nets that the round changes.
-set eco_setup_margin_ps 15
+# Setup is repaired with room for the new routes of the nets that the round changes. On top-r11 a repair to
+# +15.3 ps on the extracted wires read -6.2 ps after the round's route.
+set eco_setup_margin_ps 35
 set eco_hold_margin_ps 3
 # Only the nets that the round changes are routed again.
 # top-r9's round, which routed every signal net again, detoured critical nets (one from 73 to 119 um, mostly
