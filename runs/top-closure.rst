@@ -414,14 +414,49 @@ change above, release 1.1's candidate.
 
 top-r11's worst paths after detailed route are broadcasts into the tiles at the ends of the rows,
 ``g_tile[15].u_tile/bc_vector[97]`` at -63.7 ps, then tiles 7 and 0. On the global-route estimate
-the same stage read +35.0 ps, so the estimate-to-extraction difference on these paths grew from
-top-r10's 30 ps (on the reduction) to 99 ps. Its cause was not read in this session.
+the same path read +45.3 ps, so the estimate-to-extraction difference on these paths grew from
+top-r10's 30 ps (on the reduction) to 109 ps. The path runs through a chain of seven repeaters that
+design repair placed at placement (``place48019`` to ``place48013``, BUFx3 and BUFx2, RVT), about
+100 um apart along the spine, and the long segments carry more capacitance extracted than
+estimated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment driver
+     - Global-route estimate
+     - Extracted (r0)
+   * - ``place48018`` (BUFx2)
+     - 17.1 fF, 98.6 ps
+     - 24.3 fF, 117.3 ps
+   * - ``place48016`` (BUFx2)
+     - 16.6 fF, 75.3 ps
+     - 20.5 fF, 80.9 ps
+   * - ``place48014`` (BUFx2)
+     - 16.7 fF, 83.5 ps
+     - 24.0 fF, 96.2 ps
+   * - Data arrival at the tile pin
+     - 1,410.8 ps, 619 ps after the register's output
+     - 1,512.1 ps, 712 ps after the register's output
+
+Setup repair at global route saw these paths with margin and left the weak repeaters alone.
 
 The ECO round repaired on the extracted parasitics: 187 buffers for slew (186 pins under the 15%
 margin), 165 threshold-voltage swaps for setup (+15.3 ps on its estimate, no sizing needed) and 60
 hold buffers. Its route took the 493 changed and new nets in two passes (2,710 and 185 violations,
 1,662 s) without a DRT-1231 stop, and the repair step held 185 violations from its fourth pass to
-its eighth (1,655 s). The clean-up session took the wires off the 180 nets named in them.
+its eighth (1,655 s). The clean-up session took the wires off the 180 nets named in them and
+ended clean (1,291, 39, 37 and 0 violations). Extracted again (r1), the top read setup -6.2 ps (TNS
+-11.8 ps), hold +1.0 ps and one slew miss, and with one round the stage went on to the finish:
+
+::
+
+    eco r1 func: setup WNS -6.2 ps TNS -11.8 ps, hold WNS 1.0 ps TNS 0.0 ps, slew 1, cap 0
+    eco: left after 1 rounds: func setup, func electrical, shift electrical
+
+The round's swaps had taken the top to +15.3 ps on the extracted wires, so the route of the 493
+changed nets, most of them the slew buffers', cost 21.5 ps. The round's setup margin is now 35 ps
+(``3d2d1b1``, after this run).
 
 What is open
 ============
