@@ -272,8 +272,8 @@ are placed instances without taps and fill. tile-r3 was built again from a clean
        route (top-r8 and top-r9: 9,893 and 805); 295 SLVT (0.5%); 120 slew misses at SS
    * - tile-r6
      - the flow of ``507c64b`` from an empty folder, 10 threads (release 1.1's candidate)
-     - GDS; the ECO stage found no miss
-     - +28.8 (global route); +35.5 (extracted)
+     - sign-off (SIGNOFF FAIL: record alone, cell area moved)
+     - +28.8 (global route); +33.4 (sign-off)
      - 0
      - +8.1 ps at FF (extracted)
      - none
@@ -281,14 +281,14 @@ are placed instances without taps and fill. tile-r3 was built again from a clean
      - 19,714 placed cells (tile-r5: 19,712); 1,618 hold buffers; no SLVT
    * - top-r11
      - the flow of ``507c64b`` on tile-r6, from an empty folder, 10 threads (release 1.1's candidate)
-     - ECO round
-     - +35.0 (global route); -63.7 (extracted, before the ECO round)
-     - -2.107
-     - +10.0 ps (global route); -3.3 ps at FF (extracted)
+     - sign-off (SIGNOFF FAIL: slack, clocks, electrical, levels, record)
+     - +35.0 (global route); -63.7 (extracted, before the ECO round); -6.2 (sign-off, 2 endpoints)
+     - -0.012
+     - +10.0 ps (global route); met at FF (sign-off)
      - none
-     - 0 after detailed route
-     - hold buffers 3,818 at the tree and 365 at global route; 1,909 SLVT (2.63%); 37 slew misses
-       extracted
+     - 0 after the ECO round's clean-up
+     - hold buffers 3,818 at the tree and 365 at global route, 60 in the ECO round; 2,074 SLVT
+       (2.84%); 1 slew miss (103 ps at a tile pin); wire 1.628 m (release 1.0: 1.826 m)
 
 The records:
 

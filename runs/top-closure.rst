@@ -458,10 +458,54 @@ The round's swaps had taken the top to +15.3 ps on the extracted wires, so the r
 changed nets, most of them the slew buffers', cost 21.5 ps. The round's setup margin is now 35 ps
 (``3d2d1b1``, after this run).
 
+Sign-off of tile-r6 and top-r11
+===============================
+
+The run's ``make signoff`` with the release bars ended at 11:24 UTC (5 hours 34 minutes):
+
+::
+
+    SIGNOFF FAIL ssfe_tile (not signed off): 27 passed; failed: record
+    SIGNOFF FAIL samosa_det (not signed off): 25 passed; failed: slack, clocks, electrical, levels, record
+
+The tile fails only its record (cell area 2,550.4 um2 against the recorded 2,634.7), so it needs a
+run with ``--record``; setup +33.4 ps at SS, hold +8.1 ps at FF, power 4.607 mW, IR 0.32%. The top
+fails levels because of the tile's record, and record on its moved setup and wire figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top check
+     - top-r11
+   * - slack
+     - setup -6.2 ps at SS on 2 of 28,214 endpoints (TNS -11.8 ps),
+       ``u_issue_ctrl.bc_column[98]_reg`` into ``g_tile[7]``; hold passes
+   * - electrical
+     - one pin over its limit at SS, ``g_tile[4].u_tile/bc_recip[0]`` at 103 ps against 100 ps
+   * - clocks
+     - clock slew at TT 75.7 ps on 2 of 10,431 pins (``u_reduction.window_bits[1][11]_reg/CLK``)
+       against 60 ps
+   * - routing, DRC, LVS, IR, power, equivalence, gate-level simulation, constraints
+     - pass; wire 1.628 m
+   * - own checks
+     - four-state run, scan shift (both levels), SLVT share and channels pass; the clock tree
+       check fails (4 tiles more than 30 ps from the top's mean at SS, worst -36.3 ps); flat timing
+       fails (setup -9.7 ps at SS on 4 endpoints, hold -6.1 ps at FF on 49 endpoints, worst
+       ``g_tile[10].u_tile/leaf_bits[43]_reg`` to its leaf bank register)
+   * - hand-off
+     - ``make handoff`` wrote both levels' views under ``build/handoff``
+
+The clock slew miss is new against top-r10 (59.1 ps), and the flow's check of the leaves at global
+route did not see it; it was not read further. The flow's own floorplan check counts threshold
+voltages on the placed database, before any setup swap, so its "SLVT 0.0%" line says nothing of
+the routed top.
+
 What is open
 ============
 
-- The ECO round's route of top-r10 stopped on DRT-1231 at ``u_issue_ctrl.bc_vector[175]_reg/SE``,
-  in the stage's round and in top-r10b. The new-session retry has not yet run in a whole round.
-- Release 1.1 from an empty build folder (design review R9) was not run.
+- top-r11 misses setup by 6.2 ps on 2 endpoints, one tile pin's slew by 3 ps and clock slew at TT
+  on 2 pins; flat timing and the clock tree check fail. The ECO setup margin was raised after the
+  run and is not yet tried.
+- Release 1.1 needs a run with ``--record`` and then the release run; the tile's record is stale
+  by its cell area alone.
 - The own checks scan shift, clock tree and channels, and the hand-off, were not run on top-r10.

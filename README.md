@@ -24,15 +24,16 @@ routed only the changed nets (`runs/top-route.rst`).
 
 **Since release 1.0.** The causes of the top's misses were fixed in the flow (`runs/top-closure.rst`):
 chains stitched along the clock gates, SLVT swaps in setup repair, setup and hold closed on the
-routed estimate at global route, and an ECO round that routes only the changed nets. Run top-r10
-(tile-r5 and the top, built from an empty folder up to detailed route) reached detailed route with
-setup and hold met on the global-route estimate, and sign-off on its routed database before any ECO
-round reads setup -18.1 ps at SS (4 endpoints), hold -0.6 ps at FF (2 port inputs) and 120 slew
-misses at SS, and passes clocks (clock slew 59.1 ps), DRC, LVS and IR; flat timing reads -44.3 ps
-and -0.6 ps. Its ECO round stopped on DRT-1231 at a
-broadcast register's scan enable pin, as top-r8's did, and has no result yet, so top-r10 is not
-signed off. The tile views are now taken at the edges that the top gives its pins, with a 100 ps
-input limit, which is not yet closed at the top.
+routed estimate at global route with the slew buffers kept, tile views taken at the top's edges, and
+an ECO round that routes only the changed nets and goes on in a new session after a DRT-1231 stop.
+Release 1.1's candidate, runs tile-r6 and top-r11 (`make -j2 signoff NUM_THREADS=10
+SIGNOFF_FLAGS=--release` of `507c64b` from an empty build folder, 5 hours 34 minutes), ends
+`SIGNOFF FAIL` at both levels. The tile fails only its record check (its cell area moved to
+2,550.4 um2), with setup +33.4 ps and hold +8.1 ps. The top misses setup by 6.2 ps on 2 endpoints,
+one tile pin's slew (103 ps against 100) and clock slew at TT on 2 pins (75.7 ps against 60); hold,
+routing, DRC, LVS, IR and power pass, and its wire is 1.628 m against release 1.0's 1.826 m. Flat
+timing reads -9.7 ps and -6.1 ps, and the clock tree check fails on 4 tiles (worst -36.3 ps). So
+release 1.1 is not made yet.
 
 **RTL freeze.** The RTL is frozen at commit `3684808`. The outlines derived from it are a tile of
 81.648 x 51.840 um (core at 58% of the synthesized scan cells, 1.6:1) and a top of
@@ -139,10 +140,14 @@ thread count.
 - Flat timing fails with the top's setup and hold misses (-231.0 ps at SS, -11.2 ps at FF). The own
   clock tree check passes since the ECO round balances the tile taps on extracted wires (tiles -21.5
   to +14.1 ps at SS).
-- The ECO round of top-r10 stopped on DRT-1231 at `u_issue_ctrl.bc_vector[175]_reg/SE`, a pin whose
-  cell and neighbours had not moved, and its retry was still routing when the session ended.
-- The tile views' 100 ps input limit is not yet met at the top: top-s2's global route left 177
-  slew misses, tile pins among them (`runs/top-closure.rst`).
+- top-r11 (release 1.1's candidate) misses setup by 6.2 ps on 2 broadcast endpoints, one tile pin's
+  slew by 3 ps and clock slew at TT on 2 pins; the ECO round's setup margin was raised to 35 ps
+  after it and is not yet tried. The global-route estimate read the long repeater segments of the
+  broadcasts 25 to 40% low in capacitance (`runs/top-closure.rst`).
+- The ECO route's DRT-1231 stop comes from a wire that an untouched net keeps; the round now goes on
+  in a new session, and top-r11's round did not stop. Its cause inside the router is not known.
+- The tile's record (`runs/signoff.csv`) still holds its earlier cell area, so the tile's own run
+  fails its record check until a run with `--record` is committed.
 - Most of the hold buffers at the tree now serve input ports (2,477 of 3,749 at the top), whose
   requirement comes from the reference register's uncredited trunk derate and the port registers'
   late clock (design review R7).
