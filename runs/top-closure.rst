@@ -495,6 +495,11 @@ fails levels because of the tile's record, and record on its moved setup and wir
    * - hand-off
      - ``make handoff`` wrote both levels' views under ``build/handoff``
 
+.. figure:: samosa_det_routed_r11.png
+
+   top-r11 after its ECO round (``make build/samosa_det/routed.png``): SRAMs at the west end, the
+   two mirrored rows of tiles and the spine logic between them.
+
 The clock slew miss is new against top-r10 (59.1 ps), and the flow's check of the leaves at global
 route did not see it; it was not read further. The flow's own floorplan check counts threshold
 voltages on the placed database, before any setup swap, so its "SLVT 0.0%" line says nothing of
