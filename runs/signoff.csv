@@ -14,15 +14,15 @@ samosa_det,setup_slack_ns,-0.132792
 samosa_det,synth_cells,50239
 samosa_det,timed_endpoints,56692
 samosa_det,wire_length_um,1.82579e+06
-ssfe_tile,cell_area_um2,2634.65
+ssfe_tile,cell_area_um2,2550.44
 ssfe_tile,core_area_um2,4100.6
 ssfe_tile,die_area_um2,4232.63
 ssfe_tile,excepted_endpoints,0
 ssfe_tile,exceptions,2
-ssfe_tile,hold_slack_ns,0.007858
+ssfe_tile,hold_slack_ns,0.008131
 ssfe_tile,period_ns,1.111
-ssfe_tile,power_mw,4.61944
-ssfe_tile,setup_slack_ns,0.040044
+ssfe_tile,power_mw,4.60666
+ssfe_tile,setup_slack_ns,0.033399
 ssfe_tile,synth_cells,17709
 ssfe_tile,timed_endpoints,8148
-ssfe_tile,wire_length_um,94348.5
+ssfe_tile,wire_length_um,93331.4

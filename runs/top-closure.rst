@@ -511,6 +511,7 @@ What is open
 - top-r11 misses setup by 6.2 ps on 2 endpoints, one tile pin's slew by 3 ps and clock slew at TT
   on 2 pins; flat timing and the clock tree check fail. The ECO setup margin was raised after the
   run and is not yet tried.
-- Release 1.1 needs a run with ``--record`` and then the release run; the tile's record is stale
-  by its cell area alone.
+- Release 1.1 needs the top's record renewed and then the release run from an empty folder. The
+  tile's record was renewed from tile-r6's layout (``signoff run signoff/ssfe_tile.toml --record``,
+  ``SIGNOFF PASS ssfe_tile: 27 passed``, record not compared in that run).
 - The own checks scan shift, clock tree and channels, and the hand-off, were not run on top-r10.

@@ -146,8 +146,8 @@ thread count.
   broadcasts 25 to 40% low in capacitance (`runs/top-closure.rst`).
 - The ECO route's DRT-1231 stop comes from a wire that an untouched net keeps; the round now goes on
   in a new session, and top-r11's round did not stop. Its cause inside the router is not known.
-- The tile's record (`runs/signoff.csv`) still holds its earlier cell area, so the tile's own run
-  fails its record check until a run with `--record` is committed.
+- The tile's record (`runs/signoff.csv`) holds tile-r6's figures, written by a run with `--record`
+  on tile-r6's layout that ended `SIGNOFF PASS ssfe_tile`; the top's record still holds release 1.0's.
 - Most of the hold buffers at the tree now serve input ports (2,477 of 3,749 at the top), whose
   requirement comes from the reference register's uncredited trunk derate and the port registers'
   late clock (design review R7).
