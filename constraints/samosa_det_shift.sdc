@@ -19,6 +19,16 @@ set slow_corner [expr {([info exists ::SIGNOFF_ROLE] && $::SIGNOFF_ROLE eq "slow
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay [expr {$slow_corner ? 1.54 : 1.10}] [get_lib_cells */fakeram_256x64]
 
+# The tile's timing view keeps one delay an arc, the late one. Flat timing of top-r11 read the early
+# clock-to-output of the tile's outputs at 0.897 of the view's arc at SS and at FF (the early derate of
+# 0.95 and an early-to-late ratio of 0.944 inside the tile), where the general early derate gives 0.95:
+# the view hid hold misses of up to 6.1 ps at FF on the tile's outputs. The view's arcs take 0.89 early.
+# The late derate stays, since the view's arc is the late one. Flat timing has no such cell.
+set tile_views [get_lib_cells -quiet */ssfe_tile]
+if {[llength $tile_views]} {
+  set_timing_derate -early -cell_delay 0.89 $tile_views
+}
+
 # scan enabled and the reset synchronizers bypassed
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
