@@ -61,6 +61,25 @@ if {[info exists view_input_slew_ps]} {
   close $stream
   puts "views: $limited inputs limited to $view_input_slew_ps ps"
 }
+
+# write the mean clock insertion of the block's registers into the view, as a comment
+# A parent balances its taps to place the block's registers at its own registers' mean arrival, which the
+# block's port budgets count from. The model's latest clock tree path is no measure of it: tile-r6's view
+# gave 214.3 ps at SS, where its registers' mean was 187.0 ps, and top-r11's tiles, balanced with the
+# latest path, sat up to 36.3 ps ahead of the top's mean.
+set stream [open $out/views/${design}_$corner.lib]
+set lines [split [read $stream] \n]
+close $stream
+set notes [lmap clock [all_clocks] {format "/* mean register clock insertion of %s: %.2f ps */" [get_name $clock] \
+  [mean_clock_arrival [get_name $clock]]}]
+set first [lsearch -regexp $lines {^\s*library\s*\(}]
+if {$first < 0} {
+  error "views: no library group in $out/views/${design}_$corner.lib"
+}
+set stream [open $out/views/${design}_$corner.lib w]
+puts -nonewline $stream [join [linsert $lines [expr {$first + 1}] {*}$notes] \n]
+close $stream
+puts "views: [join $notes {, }]"
 puts "views: $out/views/${design}_$corner.lib from $::env(SOURCE)"
 
 # write the abstract once, from the slow session

@@ -1,17 +1,17 @@
 # Clock trunk balance
 
 # read the tile's own insertion delay at a corner from its timing view
-# The view's latest clock tree path is taken, not the midpoint of earliest and latest, because the tile's
-# registers sit near the late end of its tree (the routed tile at SS: mean 186.3 ps when a BUFx12 drives
-# its clock pin, against 166.0 and 191.2 ps in the view).
+# The view names its registers' mean clock insertion, which the tile's port budgets count from. Its latest
+# clock tree path is no measure of it: tile-r6's view gave 214.3 ps at SS, where the registers' mean was
+# 187.0 ps, and top-r11's tiles, balanced with the latest path, sat up to 36.3 ps ahead of the top's mean.
 proc block_latency {view_corner} {
   global block_views
-  set stream [open [string map [list CORNER $view_corner] [lindex $block_views 0]]]
+  set file [string map [list CORNER $view_corner] [lindex $block_views 0]]
+  set stream [open $file]
   set text [read $stream]
   close $stream
-  set pattern {max_clock_tree_path;\s*cell_rise\(scalar\)\s*.\s*values\("([-\d.]+)"\)}
-  if {![regexp $pattern $text -> time]} {
-    error "clock balance: no max_clock_tree_path in the $view_corner view"
+  if {![regexp {mean register clock insertion of clk: ([-\d.]+) ps} $text -> time]} {
+    error "clock balance: no mean register clock insertion in $file"
   }
   return $time
 }

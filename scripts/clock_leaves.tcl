@@ -18,9 +18,27 @@ proc split_leaves {parasitics drivers prefix limit} {
     if {$output eq "NULL"} continue
     set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal]
       && [string match SDF* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}}]
-    if {[llength $loads] < 4} continue
+    if {![llength $loads]} continue
     set slowest [tcl::mathfunc::max {*}[lmap iterm $loads {get_property [get_pins [[$iterm getInst] getName]/CLK] slew_max}]]
     if {$slowest <= $limit} continue
+
+    # A branch net of the tree builder can carry a few registers beside its leaf buffers, far from its
+    # driver: on top-r11 one register hung on a BUFx12 net with 13 leaf buffers, 45 um away, and read
+    # 75.7 ps at TT. Such registers get a leaf buffer of their own, of the kind that the net's leaf
+    # buffers are, fed by the same net, which puts them at the depth of the registers of those leaves. A
+    # net of fewer than four registers and no clock buffers stays as it is.
+    if {[llength $loads] < 4} {
+      set kind [leaf_kind $output]
+      if {$kind eq ""} continue
+      set cx [expr {[tcl::mathop::+ {*}[lmap iterm $loads {lindex [$iterm getAvgXY] 1}]] / [llength $loads]}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap iterm $loads {lindex [$iterm getAvgXY] 2}]] / [llength $loads]}]
+      set net [trunk_buffer $prefix[incr ::leaf_count] [$kind getName] $cx $cy $output]
+      foreach iterm $loads {
+        $iterm connect $net
+      }
+      incr split
+      continue
+    }
 
     # halve the registers along the wider side of the leaf
     set points [lmap iterm $loads {list $iterm {*}[lrange [$iterm getAvgXY] 1 2]}]
@@ -49,3 +67,13 @@ proc split_leaves {parasitics drivers prefix limit} {
   return $split
 }
 set leaf_count 0
+
+# the kind of the clock buffers that a net drives, empty where it drives none
+proc leaf_kind {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(clkbuf_|clock_leaf_)} [[$iterm getInst] getName]]} {
+      return [[$iterm getInst] getMaster]
+    }
+  }
+  return ""
+}

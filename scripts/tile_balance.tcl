@@ -2,12 +2,12 @@
 
 source scripts/clock_cells.tcl
 
-# read the tile's insertion delay at SS from its timing view
+# read the tile's registers' mean clock insertion at SS from its timing view
 set stream [open [string map {CORNER ss} [lindex $block_views 0]]]
 set text [read $stream]
 close $stream
-if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*.\s*values\("([-\d.]+)"\)} $text -> tile_latency]} {
-  error "tile balance: no max_clock_tree_path in the SS view"
+if {![regexp {mean register clock insertion of clk: ([-\d.]+) ps} $text -> tile_latency]} {
+  error "tile balance: no mean register clock insertion in the SS view"
 }
 
 # measure each tap's tiles against the mean of the core clock's registers
