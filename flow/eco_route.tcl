@@ -229,9 +229,9 @@ foreach net $blind {
 puts "eco route: [llength $blind] nets with a pin without an access point, their wires taken off"
 
 # Name the last pass again, because the router keeps the one that the step before set. The step ends after
-# eight passes, because a stalled count does not fall later in the same session (a tile test round held 160
-# from its sixth pass to its 64th, top-r10b held 948 at about 15 minutes a pass), and the clean-up session
-# that follows clears what is left.
-route_step "violations" -droute_end_iter 8
+# five passes, because a stalled count does not fall later in the same session (a tile test round held 160
+# from its sixth pass to its 64th, top-r10b held 948 at about 15 minutes a pass, top-r11 held 185 from its
+# fifth pass to its ninth, 1,655 s in all), and the clean-up session that follows clears what is left.
+route_step "violations" -droute_end_iter 5
 
 write_db $::env(ECO_OUT)

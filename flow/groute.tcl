@@ -34,7 +34,10 @@ report_stage 9_groute_before_repair global_routing
 # global routing overflowed.
 # Setup repair keeps the buffers, because its buffer removal took out the slew buffers that design repair
 # had just placed (top-s2: 175 placed for slew, 116 removed, 177 pins left over their limit).
-repair_design
+# Slew is repaired with the level's margin, because the routed estimate reads long nets low: top-r11's
+# 100 um repeater segments had 16.6 to 17.1 fF there and 20.5 to 24.3 fF extracted, and 37 pins that met
+# their limit here were over it after detailed routing, for the ECO round to buffer.
+repair_design -slew_margin $route_slew_margin_pct
 repair_setup -setup_margin $route_setup_margin_ps -repair_tns 100 -skip_buffer_removal
 # Repair hold on placement parasitics where the level asks for it, because the top's thousands of
 # hold buffers each rerouted incrementally took over 40 minutes without an end.

@@ -24,7 +24,7 @@ estimate_parasitics -global_routing
 read_sdc $sdc_func
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $route_slew_margin_pct
 
 # Close setup and hold once more on the routed estimate of the legal placement, so that detailed routing
 # starts with both met. The slew buffers stay, as in the stage's first repair.

@@ -120,6 +120,8 @@ set eco_tile_balance_ps 15
 
 # routing
 set route_adjustment 0.25
+# Slew is repaired at global route 20% under each limit, for the extracted wires of long nets.
+set route_slew_margin_pct 20
 # Setup is repaired on the routed estimate with 35 ps, the difference between that estimate and extraction
 # on top-r10 (+12.2 against -18.1 ps) and 5 ps more.
 set route_setup_margin_ps 35

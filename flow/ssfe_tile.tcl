@@ -79,6 +79,8 @@ set eco_reroute changed
 
 # routing
 set route_adjustment 0.25
+# slew repair margin at global route, in percent of each limit
+set route_slew_margin_pct 0
 set route_setup_margin_ps 10
 set route_hold_parasitics global_routing
 set port_hold_margin_ps 15

@@ -505,6 +505,41 @@ route did not see it; it was not read further. The flow's own floorplan check co
 voltages on the placed database, before any setup swap, so its "SLVT 0.0%" line says nothing of
 the routed top.
 
+Three causes read on top-r11
+============================
+
+The clock slew miss, the clock tree check and flat timing's hold miss at FF were read on top-r11's
+databases and views, after its sign-off.
+
+**A register on a branch net.** ``u_reduction.window_bits[1][11]_reg`` hangs on
+``clknet_1_0_0_clock_registers_2_net``, a BUFx12 net that also drives 13 leaf buffers, 45 um from its
+driver; it read 75.7 ps at TT. It sits there in the tree's own database (``8_cts.odb``) and stays to the
+end. The leaf split at the tree and at global route passed over it, because it takes only nets with four
+registers or more. Such registers now get a leaf buffer of their own, of the kind that the net's leaf
+buffers are, fed by the same net (``scripts/clock_leaves.tcl``). On ``8_cts.odb`` at the placement
+estimate, the split put this register and two other such ones behind a new BUFx8 each.
+
+**The tile's insertion delay in the balance.** The tree's balance and the ECO round's tap balance placed
+the tiles' registers at the top's mean with the view's latest clock tree path, 214.3 ps at SS
+(``eco balance: register mean 603.6 ps at SS, tile insertion 214.3 ps``), while the tile's registers'
+mean is 187.0 ps (the clock tree check, BUFx12 at the tile's clock port) and 195.1 ps in the view's own
+session, at the 60 ps clock edge that the view is written with. The tiles therefore sat 13 to 36 ps
+ahead of the top's mean, and the four worst failed the clock tree check. Each view now carries its
+registers' mean clock insertion as a comment (``/* mean register clock insertion of clk: ... ps */``),
+which both balances read. Tiles that sit later gain setup on the broadcasts into them, where top-r11's
+last two misses were.
+
+**The view's clock-to-output in early analysis.** The timing model keeps one delay an arc, the late
+one, and the parent's early derate (0.95) applies to it. On the worst flat hold path at FF
+(``g_tile[10].u_tile/leaf_bits[43]_reg`` to its leaf bank register) the tile's arc read 159.4 ps flat,
+from its clock pin, against 177.6 ps in the FF view at the same load; at SS 278.2 against 310.0 ps. Both
+are 0.897 of the view's arc: the early derate and an early-to-late ratio of 0.944 inside the tile
+(smaller pin capacitances and the other edge in early analysis). With 0.95 the top read that path at
++1.3 ps and flat timing at -6.1 ps. The top's SDCs now give the tile's view an early cell derate of
+0.89; on top-r11's routed database at FF that path then reads -11.6 ps, the top's worst hold -18.6 ps
+on 118 endpoints, for the flow to repair. The view's late arc keeps the general late derate, which
+matches flat timing's late clock-to-output.
+
 What is open
 ============
 
