@@ -338,8 +338,14 @@ finding that is not fixed says so, with its reason.
        at the clock pin) and carry the 100 ps as each input's limit. top-s2's global route left 177
        slew misses, tile pins among them, because setup repair removed 116 of the buffers that
        design repair had placed for slew; setup repair now keeps every buffer (top-s2b: 1 miss).
+       On top-r11 two more causes were read. The view keeps the late clock-to-output, which the
+       top's early derate of 0.95 left 7.4 ps optimistic on hold at FF (the tile's early arc is
+       0.897 of the view's at SS and FF): the top's SDCs give the view an early cell derate of 0.89.
+       The balances placed the tiles with the view's latest clock tree path (214.3 ps at SS) where
+       the registers' mean is 187.0 to 195.1 ps, so tiles sat up to 36.3 ps early: each view now
+       names its registers' mean insertion, which the balances read.
      - ``runs/top-closure.rst`` (Tile views and the edges at the tile pins, Slew buffers at global
-       route); flat timing check
+       route, Three causes read on top-r11); flat timing check
    * - R9
      - Release 1.0 was built from stage databases of other clones, on two thread counts.
      - medium

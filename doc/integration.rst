@@ -128,7 +128,10 @@ The port budgets count from the mean clock arrival at the top's registers, not f
 Balance your tree so that each copy's ``clk`` pin is reached earlier than the registers at the far
 end of its streams by the block's mean insertion delay, so that registers on both sides see the same
 edge. The Liberty views carry the insertion delay as the earliest and latest clock tree paths of
-each clock pin.
+each clock pin, and the registers' mean insertion of each clock as a comment after the library
+line (``/* mean register clock insertion of clk: ... ps */``), taken in the view's own session at
+the view's clock edge. Balance to the mean: the latest path lies well after it (the tile's view:
+214.3 ps at SS against a mean of 195.1 ps).
 
 .. list-table:: Clock figures of release 1.0 (sign-off, unless another source is named)
    :header-rows: 1
@@ -492,6 +495,11 @@ The views cover the kit's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 
 Sign-off times them with 5% OCV on cells and nets, 30 ps setup and 8 ps hold uncertainty. The SRAM
 has a typical view only, and the constraints derate it by 10% early and late, and by a further
 factor of 1.4 late at SS.
+
+A view keeps one delay an arc, the one of late analysis. The top's constraints therefore give the
+tile's view an early cell derate of 0.89 in place of 0.95: flat timing of top-r11 read the tile's
+early clock-to-output at 0.897 of the view's arc at SS and FF. Give the top's own views the same
+treatment: their outputs' early delays lie below the arcs by about the same share.
 
 What was not checked
 ====================
