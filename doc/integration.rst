@@ -498,8 +498,9 @@ factor of 1.4 late at SS.
 
 A view keeps one delay an arc, the one of late analysis. The top's constraints therefore give the
 tile's view an early cell derate of 0.89 in place of 0.95: flat timing of top-r11 read the tile's
-early clock-to-output at 0.897 of the view's arc at SS and FF. Give the top's own views the same
-treatment: their outputs' early delays lie below the arcs by about the same share.
+early clock-to-output at 0.897 of the view's arc at SS and FF. The top's own views are written
+the same way, so their outputs' early delays lie below the arcs too; that share was measured for the
+tile's view only.
 
 What was not checked
 ====================
