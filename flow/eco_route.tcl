@@ -228,10 +228,15 @@ foreach net $blind {
 }
 puts "eco route: [llength $blind] nets with a pin without an access point, their wires taken off"
 
-# Name the last pass again, because the router keeps the one that the step before set. The step ends after
-# five passes, because a stalled count does not fall later in the same session (a tile test round held 160
-# from its sixth pass to its 64th, top-r10b held 948 at about 15 minutes a pass, top-r11 held 185 from its
-# fifth pass to its ninth, 1,655 s in all), and the clean-up session that follows clears what is left.
-route_step "violations" -droute_end_iter 5
+# Route the nets taken off above, where there are any, and leave the remaining violations to the clean-up
+# session that follows. More passes in this session did not lower the count: top-r11 held 185 from its
+# fifth pass to its ninth (1,655 s), top-r12 went from 71 to 142 and back to 71 in six passes (1,998 s),
+# and the clean-up session took both to none in about ten minutes. The router keeps the last pass that the
+# step before set, so the step names it again; it ends after five passes.
+if {[llength $blind]} {
+  route_step "violations" -droute_end_iter 5
+} else {
+  puts "eco route: no net without wires; the violations are left to the clean-up session"
+}
 
 write_db $::env(ECO_OUT)

@@ -109,7 +109,9 @@ set eco_rounds 1
 # Setup is repaired with room for the new routes of the nets that the round changes. On top-r11 a repair to
 # +15.3 ps on the extracted wires read -6.2 ps after the round's route.
 set eco_setup_margin_ps 35
-set eco_hold_margin_ps 3
+# Hold is repaired with 10 ps: top-r12's round repaired it to +3.1 ps on the extracted wires and read -3.9 ps
+# after its route, on two SRAM write-data inputs that the round had not touched.
+set eco_hold_margin_ps 10
 # Only the nets that the round changes are routed again.
 # top-r9's round, which routed every signal net again, detoured critical nets (one from 73 to 119 um, mostly
 # off M4) and took setup from -44.9 to -132.8 ps.
