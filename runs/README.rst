@@ -289,6 +289,26 @@ are placed instances without taps and fill. tile-r3 was built again from a clean
      - 0 after the ECO round's clean-up
      - hold buffers 3,818 at the tree and 365 at global route, 60 in the ECO round; 2,074 SLVT
        (2.84%); 1 slew miss (103 ps at a tile pin); wire 1.628 m (release 1.0: 1.826 m)
+   * - tile-r7
+     - the flow of ``0af02d3`` and ``77880d6`` from tile-r6's placement, 10 threads (the record)
+     - sign-off (SIGNOFF PASS, record written)
+     - +28.8 (global route); +35.5 (final)
+     - 0
+     - +8.1 ps at FF (extracted)
+     - none
+     - 0 after detailed route
+     - the same as tile-r6: 19,714 placed cells; 1,618 hold buffers; no SLVT
+   * - top-r12
+     - the flow of ``77880d6`` on tile-r7, from the floorplan, 10 threads (the record)
+     - sign-off (SIGNOFF FAIL: clocks on a stale pending row alone; open: slack, electrical)
+     - +35.1 (global route); -54.1 (extracted, before the ECO round); +16.8 (sign-off)
+     - 0
+     - -3.9 ps at FF on 2 SRAM write-data inputs (sign-off)
+     - none
+     - 0 after the ECO round's clean-up
+     - 73,693 placed cells; hold buffers 3,856 at the tree, 571 at global route, 101 in the ECO
+       round; 1,877 SLVT (2.55%); 1 slew miss (102.3 ps at a tile pin); clock slew 39.9 ps; wire
+       1.630 m
 
 The records:
 
@@ -308,5 +328,5 @@ The records:
 * ``latency-trace.rst``: the workload's worst vector traced edge by edge on the RTL (``make latency-trace``), 54 cycles
   against the budget's 54 and the bound of 56.
 * ``top-closure.rst``: the causes of release 1.0's top misses and their fixes, runs tile-r5, top-r8b, top-s1, top-s2,
-  top-s2b and top-r10, and the ECO route's DRT-1231 stops read on top-r10b.
+  top-s2b, top-r10, tile-r6, top-r11, tile-r7 and top-r12, and the ECO route's DRT-1231 stops read on top-r10b.
 * ``release-1.0.rst``: the release run of commit ``b8764ba``, its verdicts, own checks and hand-off listing.

@@ -540,13 +540,110 @@ are 0.897 of the view's arc: the early derate and an early-to-late ratio of 0.94
 on 118 endpoints, for the flow to repair. The view's late arc keeps the general late derate, which
 matches flat timing's late clock-to-output.
 
+tile-r7 and top-r12
+===================
+
+The three fixes above, the slew margin at global route and the ECO setup margin of 35 ps went into one
+run: ``make -j2 signoff NUM_THREADS=10 SIGNOFF_FLAGS=--record`` in a clone of ``0af02d3``, its build
+folder holding tile-r6's stage databases and the top's synthesis from a start of ``2b15d93`` two
+minutes before (the same synthesis inputs; that start was stopped at the top's floorplan), 15:28 to
+22:05 UTC. The clone took ``77880d6``
+(the slew margin and the ECO route's five passes) at 15:29, while the tile's global route had just
+started on the script before it; for the tile that script and the new one run the same commands
+(its margin is 0%). The tile was built again from its tree (its stage inputs had changed), and the
+top from its floorplan.
+
+tile-r7 repeats tile-r6: global route +28.8 / +10.0 ps, the ECO found no miss, final setup +35.5 ps
+and hold +8.1 ps, and ``signoff run --record`` wrote the same figures (``SIGNOFF PASS ssfe_tile``,
+27 passed). Its views give the registers' mean clock insertion as 195.07 ps at SS, 145.75 ps at TT and
+116.89 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top stage
+     - top-r11
+     - top-r12
+   * - tree: leaves split; balance, tiles from the registers' mean
+     - 102 + 3; -8.4 to +10.8 ps (latest path)
+     - 105 + 3; -8.8 to +0.9 ps (registers' mean)
+   * - tree: hold buffers; timing after repair
+     - 3,818; +4.4 / +7.8 ps
+     - 3,856; +4.4 / +7.4 ps
+   * - global route: slew buffers (margin); hold buffers
+     - 49 + 25 (0%); 173 + 192
+     - 307 + 135 (20%); 177 + 394
+   * - global route: setup / hold on the routed estimate; SLVT
+     - +35.0 / +10.0 ps; 1,909
+     - +35.1 / +10.0 ps; 1,392 (1.90%)
+   * - detailed route
+     - 29,811 to 0, 2 h
+     - 29,305 to 0, 2 h 26 min (16:40 to 19:06; CI shared the machine for 13 minutes)
+   * - extracted, before the ECO round
+     - setup -63.7 ps (TNS -2.11 ns), hold -3.3 ps, 37 slew misses
+     - setup -54.1 ps (TNS -0.70 ns), hold -7.4 ps (TNS -0.15 ns), 17 slew misses
+   * - ECO round: cells
+     - 187 slew buffers, 165 VT swaps, 60 hold buffers
+     - 88 slew buffers, 485 VT swaps, 101 hold buffers; repair to +35.1 ps setup, +3.1 ps hold
+   * - ECO round: route
+     - 2,710 / 185 in two passes, 185 held for nine more, clean-up to 0
+     - 1,397 / 71 in two passes (2,096 s), 142 to 71 in six more (1,998 s), clean-up of 93 nets to 0
+   * - after the round
+     - setup -6.2 ps, hold +1.0 ps, 1 slew miss
+     - setup +16.8 ps, hold -3.9 ps, 1 slew miss
+
+The round's worst paths before its repair were again broadcasts into the end tiles 7 and 15. The
+round took setup to +35.1 ps on the extracted wires by threshold-voltage swaps alone and read +16.8 ps
+after its route. Its hold repair reached +3.1 ps, and after the route two SRAM write-data inputs that
+the round had not touched read -3.9 ps at FF (``u_rmat_input.word_data[136]_reg`` through
+``place40619`` to ``wd_in[8]`` of ``u_rstore.g_half[0..1].g_macro[2]``); the wire or clock change that
+moved them was not read. The one slew miss is a tile 4 input again, ``bc_column[122]`` at 102.3 ps,
+on a 41 um net from a placement repair buffer (``place44267``, BUFx6f); whether the round rerouted it
+was not read. After the run the round's hold margin became 10 ps, and its violations step runs only
+where nets were taken off, since neither run's step lowered the count (``1e856c7``); neither is run.
+
+Sign-off, with ``--record``:
+
+::
+
+    SIGNOFF PASS ssfe_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL samosa_det (not signed off): 26 passed; failed: clocks; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top check
+     - top-r12
+   * - slack
+     - setup +16.8 ps at SS (met); hold -3.9 ps at FF on 2 of 28,161 endpoints (TNS -7.2 ps), open
+   * - electrical
+     - one pin at SS, ``g_tile[4].u_tile/bc_column[122]`` at 102.3 ps against 100 ps, open
+   * - clocks
+     - every item passes (clock slew 39.9 ps at TT against 60, was 75.7); the check fails only on
+       the pending row for clock slew, which nothing failed under any more (removed since)
+   * - levels, routing, DRC, LVS, IR, power and the rest
+     - pass; IR drop 1.38%, power 119.131 mW, wire 1.630 m, 73,693 placed cells, cell area
+       9,929.0 um2
+   * - own checks
+     - four-state, scan shift (both levels), SLVT share, channels and the clock tree pass (tiles
+       -22.7 to -2.3 ps from the top's mean at SS, -13.0 to +1.2 ps at FF); flat timing fails on
+       the same two hold endpoints at FF (-3.9 ps), with setup +15.4 ps at SS and hold +12.3 ps at SS
+   * - hand-off
+     - ``make handoff`` wrote both levels' views
+
+Flat timing now agrees with the top: the same worst hold endpoint and value at FF, and setup within
+1.4 ps at SS (top-r11: 3.5 ps apart, and a hold miss that the top did not see). From the tiles to the
+top, hold reads +6.7 ps at FF (top-r11: -6.1 ps).
+
+.. figure:: samosa_det_routed_r12.png
+
+   top-r12 after its ECO round (``make build/samosa_det/routed.png``).
+
 What is open
 ============
 
-- top-r11 misses setup by 6.2 ps on 2 endpoints, one tile pin's slew by 3 ps and clock slew at TT
-  on 2 pins; flat timing and the clock tree check fail. The ECO setup margin was raised after the
-  run and is not yet tried.
-- Release 1.1 needs the top's record renewed and then the release run from an empty folder. The
-  tile's record was renewed from tile-r6's layout (``signoff run signoff/ssfe_tile.toml --record``,
-  ``SIGNOFF PASS ssfe_tile: 27 passed``, record not compared in that run).
+- top-r12 misses hold by 3.9 ps at FF on two SRAM write-data inputs and one tile pin's slew by
+  2.3 ps; the ECO round's hold margin of 10 ps and its shorter route are not yet run.
+- The record (``runs/signoff.csv``) holds tile-r7's and top-r12's figures. Release 1.1 is one run
+  from an empty folder with the release bars, whose slacks must lie within 2% of the period of them.
 - The own checks scan shift, clock tree and channels, and the hand-off, were not run on top-r10.

@@ -7,7 +7,7 @@ LDPC decoder. It is hardened on ASAP7 as two levels: the path tile `ssfe_tile`, 
 placed 16 times, and the top `samosa_det`, which holds the spine logic, eight 256x64 SRAMs for the
 R factors and the tiles.
 
-![Top of release 1.0 (run top-r9) after detailed route and its ECO round: SRAMs at the west end, two mirrored rows of eight tiles, spine logic between them](runs/samosa_det_routed_r9.png)
+![Top of run top-r12 after detailed route and its ECO round: SRAMs at the west end, two mirrored rows of eight tiles, spine logic between them](runs/samosa_det_routed_r12.png)
 
 **Release 1.0: the tile is signed off, the top is not.** Release 1.0 is commit `b8764ba`, run as
 `make signoff SIGNOFF_FLAGS=--release` in a clean clone of it, with the stage databases of top-r8's
@@ -24,16 +24,19 @@ routed only the changed nets (`runs/top-route.rst`).
 
 **Since release 1.0.** The causes of the top's misses were fixed in the flow (`runs/top-closure.rst`):
 chains stitched along the clock gates, SLVT swaps in setup repair, setup and hold closed on the
-routed estimate at global route with the slew buffers kept, tile views taken at the top's edges, and
-an ECO round that routes only the changed nets and goes on in a new session after a DRT-1231 stop.
-Release 1.1's candidate, runs tile-r6 and top-r11 (`make -j2 signoff NUM_THREADS=10
-SIGNOFF_FLAGS=--release` of `507c64b` from an empty build folder, 5 hours 34 minutes), ends
-`SIGNOFF FAIL` at both levels. The tile fails only its record check (its cell area moved to
-2,550.4 um2), with setup +33.4 ps and hold +8.1 ps. The top misses setup by 6.2 ps on 2 endpoints,
-one tile pin's slew (103 ps against 100) and clock slew at TT on 2 pins (75.7 ps against 60); hold,
-routing, DRC, LVS, IR and power pass, and its wire is 1.628 m against release 1.0's 1.826 m. Flat
-timing reads -9.7 ps and -6.1 ps, and the clock tree check fails on 4 tiles (worst -36.3 ps). So
-release 1.1 is not made yet.
+routed estimate at global route with the slew buffers kept and slew repaired with a margin, tile
+views taken at the top's edges and carrying their registers' mean clock insertion for the tap
+balance, an early derate on the tile's view that matches flat timing, registers on branch nets of the
+tree given leaf buffers of their own, and an ECO round that routes only the changed nets. The latest
+run, tile-r7 and top-r12 (`make -j2 signoff NUM_THREADS=10 SIGNOFF_FLAGS=--record` of `77880d6`, the
+tile from its tree and the top from its floorplan), ends `SIGNOFF PASS ssfe_tile` and
+`SIGNOFF FAIL samosa_det`: the top meets setup (+16.8 ps at SS) and clock slew (39.9 ps at TT), and
+misses hold by 3.9 ps at FF on two SRAM write-data inputs and one tile pin's slew (102.3 ps against
+100); its only failed check, clocks, failed on a pending row that nothing failed under any more,
+removed since. Routing, DRC, LVS, IR (1.38%), power (119.131 mW) and levels pass, and the wire is
+1.630 m. Flat timing agrees with the top (the same -3.9 ps hold endpoint, setup +15.4 ps), and the
+clock tree check passes. Its figures are the record (`runs/signoff.csv`). Release 1.1, one run from
+an empty folder with the release bars, is not made yet.
 
 **RTL freeze.** The RTL is frozen at commit `3684808`. The outlines derived from it are a tile of
 81.648 x 51.840 um (core at 58% of the synthesized scan cells, 1.6:1) and a top of
@@ -123,31 +126,32 @@ thread count.
 
 ## Known open items
 
+- top-r12 (the record) misses hold by 3.9 ps at FF on two SRAM write-data inputs that its ECO
+  round had repaired to +3.1 ps and its route took back, and one tile pin's slew by 2.3 ps (a tile 4
+  input, as on top-r11). The round's hold margin is 10 ps since, and its route leaves the violations
+  that its first passes leave to the clean-up session; neither is run yet. Flat timing fails on the
+  same two endpoints (`runs/top-closure.rst`, tile-r7 and top-r12).
+- The clock tree check drives the tile's clock port from a BUFx12 with no wire, a sharper edge than
+  the tile's pin sees in the top (about 55 ps at SS), so it reads the tile's mean insertion about
+  8 ps below the view's (187.0 against 195.1 ps at SS).
+- The own floorplan check's threshold-voltage line reads the placed database, before any setup swap
+  ("SLVT 0.0%"), so it says nothing of the routed top; the SLVT share check reads the final one.
+- The ECO clean-up session retries a DRT-1231 stop in the same session, where the round's route
+  goes on in a new one.
 - Setup: release 1.0's top misses by 132.8 ps at SS (top-r9, 236 endpoints, reduction paths), because
   its ECO round routes every net again and the detailed router detoured nets on critical paths (one
   net from 73 to 119 um, mostly onto M2 and M3, on the same placement and global-route guides). The
   best top figure is top-r7's -37.3 ps on the vector inputs, whose round routed only the changed
   nets. That kind of round stopped on DRT-1231 on top-r8's route, at scan pins of flops whose
-  neighbours had not moved, and held thousands of violations; its cause is not known. Neither
-  routing of the ECO round holds timing on the top yet (`runs/top-route.rst`, top-r7 to top-r9).
+  neighbours had not moved, and held thousands of violations; its cause is not known
+  (`runs/top-route.rst`, top-r7 to top-r9). top-r12's round, which routes only the changed nets and
+  goes on in a new session after such a stop, met setup (+16.8 ps).
 - Hold: -11.2 ps at FF on 44 SRAM address inputs and -2.8 ps at TT on one scan input (release 1.0).
   top-r7 passed at FF and TT and missed by 0.3 ps at SS.
 - Slew: 162 pins over the limit at SS in release 1.0, on the nets that the round's route detoured
   (top-r7: 10).
-- Clock slew: 63.3 ps at TT on one register clock pin against 60 ps (release 1.0; top-r7: 82.0 ps on
-  32 pins). The leaves split on the routed estimate at global route took most of the pins under the
-  limit.
-- Flat timing fails with the top's setup and hold misses (-231.0 ps at SS, -11.2 ps at FF). The own
-  clock tree check passes since the ECO round balances the tile taps on extracted wires (tiles -21.5
-  to +14.1 ps at SS).
-- top-r11 (release 1.1's candidate) misses setup by 6.2 ps on 2 broadcast endpoints, one tile pin's
-  slew by 3 ps and clock slew at TT on 2 pins; the ECO round's setup margin was raised to 35 ps
-  after it and is not yet tried. The global-route estimate read the long repeater segments of the
-  broadcasts 25 to 40% low in capacitance (`runs/top-closure.rst`).
 - The ECO route's DRT-1231 stop comes from a wire that an untouched net keeps; the round now goes on
   in a new session, and top-r11's round did not stop. Its cause inside the router is not known.
-- The tile's record (`runs/signoff.csv`) holds tile-r6's figures, written by a run with `--record`
-  on tile-r6's layout that ended `SIGNOFF PASS ssfe_tile`; the top's record still holds release 1.0's.
 - Most of the hold buffers at the tree now serve input ports (2,477 of 3,749 at the top), whose
   requirement comes from the reference register's uncredited trunk derate and the port registers'
   late clock (design review R7).
