@@ -47,8 +47,8 @@ an empty folder with the release bars, is not made yet.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Core clock 1.111 ns, setup at SS | tile +40.0 ps (sign-off); top -132.8 ps (sign-off, 236 endpoints, TNS -10.85 ns, reduction); best top -18.1 ps (sign-off before the ECO round, 4 endpoints, TNS -41.3 ps); tile-r5 +35.1 ps | tile-r4 and top-r9 (release 1.0); top-r10, tile-r5 |
-| Hold at FF, 8 ps uncertainty | tile +7.9 ps (sign-off); top -11.2 ps at FF on 44 SRAM address inputs, -2.8 ps at TT on one scan input (sign-off); top-r10 before its ECO round -0.6 ps at FF on 2 port inputs; tile-r5 +6.2 ps | tile-r4 and top-r9 (release 1.0); top-r10, tile-r5 |
+| Core clock 1.111 ns, setup at SS | tile +40.0 ps (sign-off); top -132.8 ps (sign-off, 236 endpoints, TNS -10.85 ns, reduction); latest: top +16.8 ps, tile +35.5 ps (sign-off) | tile-r4 and top-r9 (release 1.0); top-r12, tile-r7 |
+| Hold at FF, 8 ps uncertainty | tile +7.9 ps (sign-off); top -11.2 ps at FF on 44 SRAM address inputs, -2.8 ps at TT on one scan input (sign-off); latest: top -3.9 ps at FF on 2 SRAM write-data inputs, tile +8.1 ps (sign-off) | tile-r4 and top-r9 (release 1.0); top-r12, tile-r7 |
 | Register-port clock 5 ns, asynchronous | crossings pass at both levels; register-port port skew 1.9 ps | tile-r3, top-r6 |
 | Port budgets: vector 722 ps, R 500 ps, LLR 444 ps, register port 2 ns | port skew passes (34.1 ps at SS against 55.6 ps); the port paths are not among the setup misses | top-r9 |
 | One vector per 8 cycles | 8.00 cycles per vector | bench, test=workload |
@@ -56,14 +56,14 @@ an empty folder with the release bars, is not made yet.
 | Recursion of exactly 4 cycles | 4 cycles, by the tile's schedule | tile bench, all runs |
 | Tile utilization 58%, 1.6:1 | core sized at 58% of the synthesized scan cells, 1.59:1; 64.7% after the tree, hold buffers and repair (sign-off) | tile-r3 |
 | Top channels at most 10 um | 9.632 um (SRAM), 4.32 um (between tiles) | top-p4, `check-channels` |
-| SLVT at most 25% of cells per level | 0% at both levels in release 1.0; top-r10 0.5% (295 of 64,398 cells), tile 0% | top-r9, top-r10, `check-vt` |
+| SLVT at most 25% of cells per level | 0% at both levels in release 1.0; top-r12 2.55% (1,877 of 73,592 cells, the flow's count), tile 0% | top-r9, top-r12, `check-vt` |
 | Static IR drop 3% (top 2%, tile 1%) | tile 0.31%, fed at its M6 pins; top 1.55% VDD, 1.25% VSS, fed over 20 um bump pads | tile-r4, top-r9 |
 | Tile clock | insertion 186.3 ps at SS with the trunk's BUFx12 drive (own check); skew 17.7 ps, port skew 9.0 ps (sign-off) | top-r9, tile-r4 |
-| Top clock | insertion 606.0 ps at SS; tiles' registers -21.5 to +14.1 ps from the mean at SS, -9.4 to +11.9 ps at FF (own check, limit 30 ps); clock slew 63.3 ps at TT on one pin against 60 (sign-off) | top-r9 |
+| Top clock | insertion 606.0 ps at SS; tiles' registers -21.5 to +14.1 ps from the mean at SS, -9.4 to +11.9 ps at FF (own check, limit 30 ps); clock slew 63.3 ps at TT on one pin against 60 (sign-off); latest: insertion 584.1 ps at SS, tiles -22.7 to -2.3 ps at SS and -13.0 to +1.2 ps at FF, clock slew 39.9 ps | top-r9; top-r12 |
 | About 338,000 cells placed | 342,415 (16 x 17,903 + 55,967) | tile-p3, top-p4 |
 | Bit-exact against the reference model | all 12 top and 5 tile runs pass | bench |
 | Coverage, lines and branches | tile 100% and 100%; top 100% and 99.6% | `make ci` |
-| Power (sustained workload, TT) | 119.5 mW for the top with its 16 tiles (4.619 mW each) and 8 SRAMs, 100% of 240,310 pins annotated; tile 4.619 mW, 100% of 67,517 pins (sign-off) | top-r9, tile-r4 |
+| Power (sustained workload, TT) | 119.5 mW for the top with its 16 tiles (4.619 mW each) and 8 SRAMs, 100% of 240,310 pins annotated; tile 4.619 mW, 100% of 67,517 pins (sign-off); latest: top 119.131 mW, tile 4.607 mW | top-r9, tile-r4; top-r12, tile-r7 |
 
 The release figures come from release 1.0 (commit `b8764ba`, `runs/release-1.0.rst`): the tile of
 tile-r4 (the flow of `b22ef08`, with the same sign-off figures as tile-r3), and the top of top-r9 (the
