@@ -292,7 +292,7 @@ are placed instances without taps and fill. tile-r3 was built again from a clean
    * - tile-r7
      - the flow of ``0af02d3`` and ``77880d6`` from tile-r6's placement, 10 threads (the record)
      - sign-off (SIGNOFF PASS, record written)
-     - +28.8 (global route); +35.5 (final)
+     - +28.8 (global route); +35.5 (flow's final); +33.4 (sign-off)
      - 0
      - +8.1 ps at FF (extracted)
      - none

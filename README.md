@@ -47,7 +47,7 @@ an empty folder with the release bars, is not made yet.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Core clock 1.111 ns, setup at SS | tile +40.0 ps (sign-off); top -132.8 ps (sign-off, 236 endpoints, TNS -10.85 ns, reduction); latest: top +16.8 ps, tile +35.5 ps (sign-off) | tile-r4 and top-r9 (release 1.0); top-r12, tile-r7 |
+| Core clock 1.111 ns, setup at SS | tile +40.0 ps (sign-off); top -132.8 ps (sign-off, 236 endpoints, TNS -10.85 ns, reduction); latest: top +16.8 ps, tile +33.4 ps (sign-off) | tile-r4 and top-r9 (release 1.0); top-r12, tile-r7 |
 | Hold at FF, 8 ps uncertainty | tile +7.9 ps (sign-off); top -11.2 ps at FF on 44 SRAM address inputs, -2.8 ps at TT on one scan input (sign-off); latest: top -3.9 ps at FF on 2 SRAM write-data inputs, tile +8.1 ps (sign-off) | tile-r4 and top-r9 (release 1.0); top-r12, tile-r7 |
 | Register-port clock 5 ns, asynchronous | crossings pass at both levels; register-port port skew 1.9 ps | tile-r3, top-r6 |
 | Port budgets: vector 722 ps, R 500 ps, LLR 444 ps, register port 2 ns | port skew passes (34.1 ps at SS against 55.6 ps); the port paths are not among the setup misses | top-r9 |
