@@ -596,11 +596,17 @@ The round's worst paths before its repair were again broadcasts into the end til
 round took setup to +35.1 ps on the extracted wires by threshold-voltage swaps alone and read +16.8 ps
 after its route. Its hold repair reached +3.1 ps, and after the route two SRAM write-data inputs that
 the round had not touched read -3.9 ps at FF (``u_rmat_input.word_data[136]_reg`` through
-``place40619`` to ``wd_in[8]`` of ``u_rstore.g_half[0..1].g_macro[2]``); the wire or clock change that
-moved them was not read. The one slew miss is a tile 4 input again, ``bc_column[122]`` at 102.3 ps,
+``place40619`` to ``wd_in[8]`` of ``u_rstore.g_half[0..1].g_macro[2]``). Read at FF on the databases
+before and after the round: the clock paths moved by under 0.5 ps, while the register's output net
+``_10462_`` (to the scan input of ``word_data[135]_reg`` and to inverter ``_62758_``, 37 um away), whose
+connections the round left as they were, went from 10.95 to 6.95 fF. Its clock-to-output fell from
+51.9 to 44.5 ps and the inverter from 13.3 to 10.0 ps, which took the path from +7.75 to -3.86 ps. The
+round routed that net again without changing it; whether in the clean-up session's 93 nets was not
+read. A repair margin of 10 ps would not have covered that move (11.6 ps). The one slew miss is a tile 4 input again, ``bc_column[122]`` at 102.3 ps,
 on a 41 um net from a placement repair buffer (``place44267``, BUFx6f); whether the round rerouted it
 was not read. After the run the round's hold margin became 10 ps, and its violations step runs only
-where nets were taken off, since neither run's step lowered the count (``1e856c7``); neither is run.
+where nets were taken off, since neither run's step lowered the count (``1e856c7``); neither is run,
+and the margin alone would not have saved the net above.
 
 Sign-off, with ``--record``:
 
@@ -642,8 +648,9 @@ top, hold reads +6.7 ps at FF (top-r11: -6.1 ps).
 What is open
 ============
 
-- top-r12 misses hold by 3.9 ps at FF on two SRAM write-data inputs and one tile pin's slew by
-  2.3 ps; the ECO round's hold margin of 10 ps and its shorter route are not yet run.
+- top-r12 misses hold by 3.9 ps at FF on two SRAM write-data inputs, because the round routed an
+  unchanged net again (4 fF less), and one tile pin's slew by 2.3 ps; the ECO round's hold margin of
+  10 ps and its shorter route are not yet run, and the margin would not cover that net's move.
 - The record (``runs/signoff.csv``) holds tile-r7's and top-r12's figures. Release 1.1 is one run
   from an empty folder with the release bars, whose slacks must lie within 2% of the period of them.
 - The own checks scan shift, clock tree and channels, and the hand-off, were not run on top-r10.

@@ -126,11 +126,13 @@ thread count.
 
 ## Known open items
 
-- top-r12 (the record) misses hold by 3.9 ps at FF on two SRAM write-data inputs that its ECO
-  round had repaired to +3.1 ps and its route took back, and one tile pin's slew by 2.3 ps (a tile 4
-  input, as on top-r11). The round's hold margin is 10 ps since, and its route leaves the violations
-  that its first passes leave to the clean-up session; neither is run yet. Flat timing fails on the
-  same two endpoints (`runs/top-closure.rst`, tile-r7 and top-r12).
+- top-r12 (the record) misses hold by 3.9 ps at FF on two SRAM write-data inputs, and one tile
+  pin's slew by 2.3 ps (a tile 4 input, as on top-r11). The hold paths read +7.75 ps before the ECO
+  round; the round routed their launch register's output net again without changing it, and its
+  capacitance fell from 10.95 to 6.95 fF. The round's hold margin is 10 ps since, which would not
+  have covered that move, and its route leaves the violations that its first passes leave to the
+  clean-up session; neither is run yet. Flat timing fails on the same two endpoints
+  (`runs/top-closure.rst`, tile-r7 and top-r12).
 - The clock tree check drives the tile's clock port from a BUFx12 with no wire, a sharper edge than
   the tile's pin sees in the top (about 55 ps at SS), so it reads the tile's mean insertion about
   8 ps below the view's (187.0 against 195.1 ps at SS).
