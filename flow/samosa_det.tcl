@@ -110,7 +110,9 @@ set eco_rounds 1
 # +15.3 ps on the extracted wires read -6.2 ps after the round's route.
 set eco_setup_margin_ps 35
 # Hold is repaired with 10 ps: top-r12's round repaired it to +3.1 ps on the extracted wires and read -3.9 ps
-# after its route, on two SRAM write-data inputs that the round had not touched.
+# after its route, on two SRAM write-data inputs that the round had not touched. Their launch register's
+# output net was routed again in the round without a change and lost 4 fF, which moved them by 11.6 ps, more
+# than this margin covers.
 set eco_hold_margin_ps 10
 # Only the nets that the round changes are routed again.
 # top-r9's round, which routed every signal net again, detoured critical nets (one from 73 to 119 um, mostly
