@@ -544,8 +544,9 @@ Protocol errors. None of them hangs the pipeline.
 A complete half retires in two cases:
 
 * A vector is accepted while both halves are complete, the older half is not retiring and the
-  vector's tag equals the newer half's tag. The older half retires. Every accepted vector can
-  trigger this, including one with a group above 68.
+  vector's tag equals the newer half's tag, decided on the half states of cycle A, the cycle after
+  the transfer edge. The older half retires. Every accepted vector can trigger this, including one
+  with a group above 68. The vector's own outcome stays that of its check.
 * A half completes VALID with the tag of the other complete half, which is not yet retiring. The
   other half retires, and the event is counted as R tag repeated. A BAD completion with a repeated
   tag retires nothing.

@@ -81,7 +81,6 @@ module vec_input (
   logic       waiting;
   logic       run;
   logic       run_half;
-  logic       retire;
 
   assign older = half1_older;
   assign newer = !half1_older;
@@ -97,7 +96,6 @@ module vec_input (
   assign waiting      = !out_of_range && fill_match != 2'b00;
   assign run          = !out_of_range && valid_match != 2'b00;
   assign run_half     = valid_match == 2'b11 ? newer : valid_match[1];
-  assign retire       = complete == 2'b11 && !half_retiring[older] && half_tag[newer] == preview_slot;
 
   // Start reservation
 
@@ -161,8 +159,7 @@ module vec_input (
 
   // Decision held for the transfer
 
-  logic dec_retire;
-  logic dec_retire_half;
+  logic dec_slot;
   logic dec_range;
 
   always_ff @(posedge clk) begin
@@ -172,8 +169,7 @@ module vec_input (
       dec_address     <= 8'({preview_group, 1'b0} + preview_group);
       dec_delay       <= delay;
       dec_context     <= phase + 2'(1) + delay;
-      dec_retire      <= retire;
-      dec_retire_half <= older;
+      dec_slot        <= preview_slot;
       dec_range       <= out_of_range;
     end
   end
@@ -190,8 +186,14 @@ module vec_input (
     end
   end
 
-  assign retire_request[0] = commit && dec_retire && !dec_retire_half;
-  assign retire_request[1] = commit && dec_retire && dec_retire_half;
+  // Retire rule (a) is decided at the acceptance, on the half states of the commit cycle A and with
+  // the tag of the vector's check, so that a half completed between the check and the transfer counts.
+  logic retire;
+
+  assign retire = commit && complete == 2'b11 && !half_retiring[older] && half_tag[newer] == dec_slot;
+
+  assign retire_request[0] = retire && !older;
+  assign retire_request[1] = retire && older;
 
   assign ev_accepted    = commit;
   assign ev_without_r   = commit && !dec_range && !dec_run;
