@@ -63,10 +63,9 @@ for {set round 1} {$round <= $eco_rounds && [llength $found]} {incr round} {
 
   # repair the functional mode, then the shift mode on the database that the first one wrote
   session 11_eco_repair_r${round}_func flow/eco_repair.tcl ECO_MODE=func ECO_FOUND=[kinds $found func] ECO_SPEF=$spef \
-    ECO_BALANCE=[expr {$round == 1}] \
-    ECO_DB=$round_db ECO_OUT=$out/11_eco_r${round}_func.odb
+    ECO_ROUND=$round ECO_DB=$round_db ECO_OUT=$out/11_eco_r${round}_func.odb
   session 11_eco_repair_r${round}_shift flow/eco_repair.tcl ECO_MODE=shift ECO_FOUND=[kinds $found shift] ECO_SPEF=$spef \
-    ECO_DB=$out/11_eco_r${round}_func.odb ECO_OUT=$out/11_eco_r${round}_shift.odb
+    ECO_ROUND=$round ECO_DB=$out/11_eco_r${round}_func.odb ECO_OUT=$out/11_eco_r${round}_shift.odb
 
   # Legalize and route again against the round's source database. A route that stops on a pin without an
   # access point writes its database with that pin's net unrouted, and a new session goes on from it.

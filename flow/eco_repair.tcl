@@ -7,7 +7,8 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route
 set_dont_use $dont_use_cells
 
 # balance the tile taps in the first round, ahead of the repairs that follow them
-if {$mode eq "func" && $::env(ECO_BALANCE) && [info exists eco_tile_balance_ps]} {
+set round $::env(ECO_ROUND)
+if {$mode eq "func" && $round == 1 && [info exists eco_tile_balance_ps]} {
   source scripts/tile_balance.tcl
 }
 
@@ -81,12 +82,18 @@ if {"electrical" in $::env(ECO_FOUND)} {
 # sizing and pin swaps. A clone or a new buffer is placed by legalization and routed afresh, and on top-r7
 # a cloned buffer that read -2.0 ps at the repair put a register's output on a 12.6 fF net after routing
 # (setup -44.2 ps before the round, -93.0 ps after).
-if {$mode eq "func"} {
-  repair_setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -sequence vt_swap
-  repair_setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -skip_gate_cloning -skip_buffering \
+# A later round mends only what the round before left, with the smaller margins of a round that routes a
+# few nets, so that it disturbs little of the routing that met its margins.
+set setup_margin [expr {$round == 1 ? $eco_setup_margin_ps : $eco_later_setup_margin_ps}]
+set hold_margin [expr {$round == 1 ? $eco_hold_margin_ps : $eco_later_hold_margin_ps}]
+if {$mode eq "func" && ($round == 1 || "setup" in $::env(ECO_FOUND))} {
+  repair_setup -setup_margin $setup_margin -repair_tns 100 -sequence vt_swap
+  repair_setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning -skip_buffering \
     -skip_buffer_removal
 }
-repair_timing -hold -hold_margin $eco_hold_margin_ps
+if {$round == 1 || "hold" in $::env(ECO_FOUND)} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 
 # release the clock tree and write the repaired database, placed but not yet legal
 foreach object $frozen {

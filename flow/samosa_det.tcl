@@ -103,9 +103,10 @@ set setup_margin_ps 10
 set hold_margin_ps 10
 
 # eco
-# One repair round, because a round routes the top again through the detailed router's whole first pass
-# (over 47 minutes to 70% on 8 threads in the first detailed route of the top).
-set eco_rounds 1
+# A second round runs only where the first leaves a miss. The first round's route moves nets that it did not
+# change (top-r12: one SRAM write-data launch net lost 4 fF, and two endpoints went from +7.75 to -3.86 ps of
+# hold), and a second round with small margins changes only the few cells that mend them.
+set eco_rounds 2
 # Setup is repaired with room for the new routes of the nets that the round changes. On top-r11 a repair to
 # +15.3 ps on the extracted wires read -6.2 ps after the round's route.
 set eco_setup_margin_ps 35
@@ -114,6 +115,8 @@ set eco_setup_margin_ps 35
 # output net was routed again in the round without a change and lost 4 fF, which moved them by 11.6 ps, more
 # than this margin covers.
 set eco_hold_margin_ps 10
+set eco_later_setup_margin_ps 10
+set eco_later_hold_margin_ps 3
 # Only the nets that the round changes are routed again.
 # top-r9's round, which routed every signal net again, detoured critical nets (one from 73 to 119 um, mostly
 # off M4) and took setup from -44.9 to -132.8 ps.

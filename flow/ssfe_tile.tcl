@@ -72,9 +72,11 @@ set view_input_slew_ps 100
 set view_clock_slew_ps {ss 60 tt 55 ff 50}
 
 # eco
-set eco_rounds 1
+set eco_rounds 2
 set eco_setup_margin_ps 5
 set eco_hold_margin_ps 3
+set eco_later_setup_margin_ps 5
+set eco_later_hold_margin_ps 3
 set eco_reroute changed
 
 # routing
