@@ -203,9 +203,9 @@ parser.add_argument("--tile-netlist", default=f"build/{TILE}/final.v")
 parser.add_argument("--tile-spef", default=f"build/{TILE}/final.spef")
 parser.add_argument("--top-sdc", default=f"build/{TOP}/handoff/{TOP}_func_CORNER.sdc",
                     help="the top's hand-off constraints, CORNER replaced by the session's corner")
-parser.add_argument("--corners", default="ss,ff", help="sessions to run, setup judged at ss and hold at ff")
+parser.add_argument("--corners", default="ss,ff", help="sessions to run, setup judged at ss and hold at ss and ff")
 parser.add_argument("--setup-slack", type=float, default=0.0, help="least setup slack at ss, ps")
-parser.add_argument("--hold-slack", type=float, default=0.0, help="least hold slack at ff, ps")
+parser.add_argument("--hold-slack", type=float, default=0.0, help="least hold slack at ss and ff, ps")
 parser.add_argument("--paths", type=int, default=10, help="paths in each report")
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--out", default="build/checks/flat_timing")
@@ -255,9 +255,10 @@ with open(os.path.join(args.out, "summary.txt"), "w") as stream:
     for corner, found in results.items():
         stream.write(f"{corner}: {found['seconds']:.0f} s, peak memory {found['memory'] / 1024:.1f} GB\n")
 
-# judge setup at the slow corner and hold at the fast one
+# judge setup at the slow corner and hold at the slow and fast ones, the corners of the clock target
 failures = []
-for corner, check, limit in (("ss", "setup", args.setup_slack), ("ff", "hold", args.hold_slack)):
+judged = (("ss", "setup", args.setup_slack), ("ss", "hold", args.hold_slack), ("ff", "hold", args.hold_slack))
+for corner, check, limit in judged:
     if corner not in results:
         failures.append(f"{check} not judged without the {corner} corner")
         continue
@@ -268,5 +269,7 @@ for corner, check, limit in (("ss", "setup", args.setup_slack), ("ff", "hold", a
 if failures:
     fail(", ".join(failures))
 ss_setup = results["ss"]["slack"]["setup"][0]
+ss_hold = results["ss"]["slack"]["hold"][0]
 ff_hold = results["ff"]["slack"]["hold"][0]
-print(f"CHECK {NAME} PASS setup {ss_setup:.1f} ps at ss, hold {ff_hold:.1f} ps at ff", flush=True)
+print(f"CHECK {NAME} PASS setup {ss_setup:.1f} ps at ss, hold {ss_hold:.1f} ps at ss and {ff_hold:.1f} ps at ff",
+      flush=True)
