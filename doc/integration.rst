@@ -117,7 +117,7 @@ Clocks
      - core clock
    * - ``clk_reg``
      - south edge, M7, x 360.720 um
-     - 5 ns (200 MHz)
+     - 5 ns (200 MHz) or slower
      - asynchronous to ``clk``
    * - both, mode ``shift``
      - as above
@@ -202,14 +202,17 @@ In the next table E1 and R1 are the first ``clk`` edges after ``rst_n`` falls an
    * - ``rst_n`` rises
      - The core leaves reset in cycle R4. ``rmat_ready`` is 1 from cycle R5, and the first R word
        can transfer at edge R6. A register request that waited through the reset is performed from
-       cycle R4. No vector is taken until your host sets CONTROL.enable again.
+       cycle R4, and ``reg_ack`` rises within six ``clk_reg`` cycles of it. No vector is taken until
+       your host sets CONTROL.enable again.
    * - ``rst_reg_n`` falls
-     - ``reg_ack`` can still rise in the first four ``clk_reg`` cycles. From the fourth ``clk_reg``
-       edge, ``reg_ack`` and ``reg_rdata`` are 0. Lower ``reg_req`` when you assert ``rst_reg_n``
-       and treat the access under way as lost.
+     - ``reg_ack`` can still rise at the first four ``clk_reg`` edges and complete the access under
+       way. From the fifth ``clk_reg`` edge, ``reg_ack`` and ``reg_rdata`` are 0 until a new access
+       completes. Lower ``reg_req`` when you assert ``rst_reg_n`` and treat the access under way as
+       lost.
    * - ``rst_reg_n`` rises
      - The handshake leaves reset at the fourth edge of each clock. A request that is already
-       raised is then served, because ``reg_req`` is a level.
+       raised is then served, because ``reg_req`` is a level, and ``reg_ack`` rises within six
+       ``clk_reg`` cycles of the fourth ``clk_reg`` edge.
 
 .. list-table:: One reset alone
    :header-rows: 1
@@ -234,8 +237,10 @@ A typical bring-up is:
    five ``clk_reg`` periods.
 2. Release both resets, in either order.
 3. Write PATH_t for every tile and LLR_FORMAT while CONTROL.enable is 0, then set CONTROL.enable.
-4. Send at least the first R word of each slot before the slot's first vector. A vector offered
-   while no half carries its tag gives eight words of zero LLRs.
+4. Give every slot whose R you write at least one vector, and offer a slot's first vector only
+   after its first R word has transferred. In normal operation a half is released only by the first
+   vector of the next slot, and a first vector offered earlier gives eight words of zero LLRs or
+   runs on an older slot's R of the same tag.
 
 With ``scan_mode`` at 1 a reset bypasses its synchronizer and acts at the next edge of its clock.
 The edges at each port are given in the Samosa-DET interface specification, section Resets at the

@@ -39,7 +39,7 @@ Top ports
      - in
      - 1
      -
-     - register-port clock, 5 ns, asynchronous to ``clk``
+     - register-port clock, 5 ns (200 MHz) or slower, asynchronous to ``clk``
    * - ``rst_reg_n``
      - in
      - 1
@@ -354,13 +354,14 @@ the access.
    * - [2:1]
      - half 0 state: 0 FREE, 1 FILLING, 2 VALID, 3 BAD
    * - [3]
-     - half 0 tag
+     - half 0 tag, kept while the half is FREE, 0 after reset
    * - [5:4]
      - half 1 state, coded as for half 0
    * - [6]
-     - half 1 tag
+     - half 1 tag, kept while the half is FREE, 0 after reset
    * - [7]
-     - 1 when half 1 completed before half 0
+     - 1 while half 1 is the older half. Each completion makes the other half the older one, and the
+       bit is 0 after reset.
 
 .. list-table:: Error kinds
    :header-rows: 1
@@ -459,8 +460,9 @@ Halves and slot tags.
        rises.
      - not counted
    * - The host raises ``reg_req`` again before ``reg_ack`` has fallen
-     - The block takes it for the previous request still held. ``reg_ack`` stays 1, ``reg_rdata``
-       keeps the previous data, and the new access is not performed.
+     - The outcome is free. Either the block takes it for the previous request still held
+       (``reg_ack`` stays 1, ``reg_rdata`` keeps the previous data, and the new access is not
+       performed), or ``reg_ack`` falls and the request is performed as a new access.
      - not counted
 
 Where requests meet
@@ -476,8 +478,9 @@ Where requests meet
      - It waits with ``vec_ready`` low and is checked again in every cycle. Once the half completes,
        it runs if the half is VALID and gives zero LLRs if it is BAD.
    * - A vector checked while no half has its tag, just before its slot's first R word
-     - It gives zero LLRs and is counted as vector without R. Send at least the first R word of a
-       slot before its first vector.
+     - It gives zero LLRs and is counted as vector without R. Give every slot whose R you write at
+       least one vector, and offer a slot's first vector only after its first R word has
+       transferred.
    * - R words of slot n+1 and vectors of slot n
      - Independent. The order of the two streams is free, and both can transfer at the same edge.
    * - R words and vectors of the same slot
@@ -489,8 +492,9 @@ Where requests meet
      - R of slot n+2 is taken only once the half of slot n is released, which needs the first
        vector of slot n+1 to be accepted and the last read of slot n to have returned.
    * - A vector of slot n after the first vector of slot n+1 was accepted
-     - The half of slot n is retiring or free, so the vector gives zero LLRs and is counted as
-       vector without R.
+     - Until the first R word of slot n+2 is placed, the half of slot n is retiring or free, so the
+       vector gives zero LLRs and is counted as vector without R. After that it is taken as a
+       vector of slot n+2.
    * - A write to PATH or LLR_FORMAT while vectors run
      - Acknowledged, not applied, counted as kind 5. Clear CONTROL.enable and wait for STATUS.idle
        first.
@@ -540,13 +544,16 @@ The minimum reset widths are in the specification, section Resets.
        applied after the reset, and a read returns the old value or the reset value. A request
        raised after ``rst_n`` falls is always performed after the reset.
    * - ``rst_reg_n`` falls
-     - ``reg_ack`` can still rise in the first four ``clk_reg`` cycles and complete the access under
-       way. From the fourth ``clk_reg`` edge, ``reg_ack`` and ``reg_rdata`` are 0 until a new
-       access completes. Your host must lower ``reg_req`` when it asserts ``rst_reg_n`` and treat
-       the access under way as lost. Whether a write under way is applied is free. Configuration,
+     - ``reg_ack`` can still rise at the first four ``clk_reg`` edges and complete the access under
+       way. From the fifth ``clk_reg`` edge, ``reg_ack`` and ``reg_rdata`` are 0 until a new access
+       completes. Your host must lower ``reg_req`` when it asserts ``rst_reg_n`` and treat the
+       access under way as lost. Whether a write under way is applied is free. Configuration,
        counters and traffic are unchanged.
    * - A request in the first ``clk_reg`` cycle after either reset rises
      - It is held, because ``reg_req`` is a level, and served once the synchronized reset releases.
+       ``reg_ack`` then rises within six ``clk_reg`` cycles of the release or of ``reg_req`` rising,
+       whichever is later. The release is the fourth ``clk_reg`` edge after ``rst_reg_n`` rises, or
+       cycle R4 after ``rst_n`` rises.
    * - Either reset with ``scan_mode`` at 1
      - The reset bypasses its synchronizer and takes effect at the next edge of its clock.
 

@@ -9,9 +9,10 @@ four of them, one per carrier.
 
 The detector uses selective-spanning fast enumeration (SSFE). The spanning tree has N leaves, and
 each leaf has its own path tile (``ssfe_tile``). A tile walks from layer 8 down to layer 1 and takes
-at each layer its programmed child, the k-th nearest 64-QAM point (k from 1 to 4), found by a zigzag
-rule without sorting. All tiles run in lockstep on one broadcast, so the candidate list has exactly
-N entries and the vector rate does not depend on N. N is even, from 12 to 16, and is planned at 16.
+at each layer its programmed child, the k-th candidate (k from 1 to 4) of a zigzag rule that
+approximates the k-th nearest 64-QAM point without sorting (see `Zigzag child`_). All tiles run in
+lockstep on one broadcast, so the candidate list has exactly N entries and the vector rate does not
+depend on N. N is even, from 12 to 16, and is planned at 16.
 
 The design is hardened as two levels. The tile is hardened once and placed N times. The top,
 ``samosa_det``, holds the spine logic, the eight SRAMs that store the R factors, and the tiles. You
@@ -31,7 +32,7 @@ interleave in a tile. Edge n is a rising edge of ``clk``, and cycle n is the per
      - 1.111 ns (900 MHz)
      - the data path, the configuration registers and the counters
    * - ``clk_reg``
-     - 5 ns (200 MHz), asynchronous to ``clk``
+     - 5 ns (200 MHz) or slower, asynchronous to ``clk``
      - the register port handshake
    * - both, mode ``shift``
      - 10 ns
@@ -531,8 +532,8 @@ SRAM.
    * - no half is FILLING and a half is FREE
      - the word opens the FREE half at address 0 with its own tag (half 0 first when both are FREE)
 
-A word with ``rmat_last`` completes the half that it went into, after it is written, and also when
-it was dropped past address 255. The half is VALID when it received exactly 207 words and BAD
+A word with ``rmat_last`` completes the half that it went into at the edge that places it, and also
+when it was dropped past address 255. The half is VALID when it received exactly 207 words and BAD
 otherwise. Each completion makes the other half the older one.
 
 A vector runs on a VALID half whose tag it carries and which is not retiring (below). When both
@@ -552,9 +553,11 @@ A complete half retires in two cases:
   tag retires nothing.
 
 A retiring half keeps its state and tag in STATUS, serves no vector and takes no word. It becomes
-FREE at the first edge after a cycle in which none of its reads is outstanding. A half is therefore
-never released by the vectors of the slot before it, and reads and writes never meet in one half.
-In normal operation the QR engine writes the R of the next slot while the current slot runs.
+FREE at the first edge after a cycle in which none of its reads is outstanding. A read is
+outstanding from its vector's acceptance edge through cycle S, in which its last word is registered.
+A half is therefore never released by the vectors of the slot before it, and reads and writes never
+meet in one half. In normal operation the QR engine writes the R of the next slot while the current
+slot runs.
 
 The kit's behavioural model of the macro ORs each write into the old word and drives X on its
 output after a cycle without chip enable. The project's simulations use a plain-write model of the
