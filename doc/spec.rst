@@ -552,12 +552,12 @@ A complete half retires in two cases:
   other half retires, and the event is counted as R tag repeated. A BAD completion with a repeated
   tag retires nothing.
 
-A retiring half keeps its state and tag in STATUS, serves no vector and takes no word. It becomes
-FREE at the first edge after a cycle in which none of its reads is outstanding. A read is
-outstanding from its vector's acceptance edge through cycle S, in which its last word is registered.
-A half is therefore never released by the vectors of the slot before it, and reads and writes never
-meet in one half. In normal operation the QR engine writes the R of the next slot while the current
-slot runs.
+A retiring half keeps its state and tag in STATUS, serves no vector checked after it starts retiring
+and takes no word. It becomes FREE at the first edge after a cycle in which none of its reads is
+outstanding. A read is outstanding from its vector's acceptance edge through cycle S, in which its
+last word is registered. A half is therefore never released by the vectors of the slot before it,
+and reads and writes never meet in one half. In normal operation the QR engine writes the R of the
+next slot while the current slot runs.
 
 The kit's behavioural model of the macro ORs each write into the old word and drives X on its
 output after a cycle without chip enable. The project's simulations use a plain-write model of the
