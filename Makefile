@@ -235,12 +235,16 @@ own-checks: $(OWN_CHECKS)
 
 # whole sign-off of both levels from a clean checkout, then the own checks and the hand-off views
 # Every part runs even after a failing one, and the target fails if any part failed. A release run takes
-# SIGNOFF_FLAGS=--release, which allows no open item.
+# SIGNOFF_FLAGS=--release, which allows no open item. The top's sign-off runs after the tile's, whose
+# result its levels check reads, and beside the own checks and the hand-off, one at a time.
 SIGNOFF_FLAGS ?=
 signoff: tile-gds tile-views top-gds
 	status=0; \
 	$(SIGNOFF) run signoff/ssfe_tile.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/samosa_det.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k own-checks handoff || status=1; \
+	$(SIGNOFF) run signoff/samosa_det.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) > build/samosa_det/logs/signoff.log 2>&1 & \
+	top=$$!; \
+	$(MAKE) -k -j1 own-checks handoff || status=1; \
+	wait $$top || status=1; \
+	cat build/samosa_det/logs/signoff.log; \
 	exit $$status
 .PHONY: signoff
