@@ -166,7 +166,9 @@ The runs are those of the top testbench (``tb/samosa_det_tb.sv``), named by thei
      - high
      - A half is released only when a vector of the half completed after it is accepted and the
        released half's last read has returned.
-     - ``test=slots`` (R of the next slot written while the current slot runs) and ``test=workload``
+     - ``test=slots`` (R of the next slot written while the current slot runs), ``test=workload``,
+       and ``test=errors`` (the newer half completed between a vector's check and its transfer, by
+       ``rmat_last``, by a new tag and by a one-word slot, each of which must retire the older half)
 
 Closure findings
 ================

@@ -4,17 +4,20 @@
 
 module samosa_det_tb;
 
-  localparam int MAX_RWORDS      = 4096;
-  localparam int MAX_VECTORS     = 2048;
-  localparam int MAX_WORDS       = 8 * MAX_VECTORS;
-  localparam int CREDIT_WORDS    = 56;
-  localparam int LATENCY_LIMIT   = 56;
-  localparam real RATE_LIMIT     = 8.0;
-  localparam int RESET_GRACE     = 6;
-  localparam int REG_TIMEOUT     = 160;
-  localparam int CASE_TIMEOUT    = 40000;
-  localparam int WATCHDOG_CYCLES = 250000;
-  localparam int MAX_REPORTS     = 20;
+  localparam int MAX_RWORDS       = 4096;
+  localparam int MAX_VECTORS      = 2048;
+  localparam int MAX_WORDS        = 8 * MAX_VECTORS;
+  localparam int CREDIT_WORDS     = 56;
+  localparam int LATENCY_LIMIT    = 56;
+  localparam real RATE_LIMIT      = 8.0;
+  localparam int RESET_GRACE      = 6;
+  localparam int REG_TIMEOUT      = 160;
+  localparam int CASE_TIMEOUT     = 40000;
+  localparam int WATCHDOG_CYCLES  = 250000;
+  localparam int MAX_REPORTS      = 20;
+  localparam int SLOT_WORDS       = 207;
+  localparam int DIRECTED_TIMEOUT = 64;
+  localparam int RELEASE_BOUND    = 32;
 
   // Register map
   localparam logic [11:0] ADDR_CONTROL    = 12'h000;
@@ -176,6 +179,12 @@ module samosa_det_tb;
   bit          rdata_cleared = 1'b0;
   logic [31:0] ack_data = '0;
   int          ack_core_cycle = 0;
+
+  // Retire rule tests: the saved words of two detected vectors, the first slot's tag, and the
+  // first vector of the second slot
+  logic [55:0] retire_llr [0:15];
+  bit          retire_tag = 1'b0;
+  int          retire_detected = 0;
 
   // Report a mismatch
   task automatic fail(input string message);
@@ -709,11 +718,12 @@ module samosa_det_tb;
 
   // Counters against the case
   task automatic check_counters(input int refused_writes);
-    reg_expect(ADDR_ACCEPTED, '1, accept_total, "VECTORS_ACCEPTED");
-    reg_expect(ADDR_COMPLETED, '1, accept_total, "VECTORS_COMPLETED");
-    reg_expect(ADDR_LLR_WORDS, '1, word_total, "LLR_WORDS");
+    reg_expect(ADDR_ACCEPTED, '1, accept_total, {case_name, ": VECTORS_ACCEPTED"});
+    reg_expect(ADDR_COMPLETED, '1, accept_total, {case_name, ": VECTORS_COMPLETED"});
+    reg_expect(ADDR_LLR_WORDS, '1, word_total, {case_name, ": LLR_WORDS"});
     for (int k = 0; k < 6; k++)
-      reg_expect(ADDR_ERRORS + 12'(k), '1, error_total[k] + ((k == 5) ? refused_writes : 0), $sformatf("ERRORS_%0d", k));
+      reg_expect(ADDR_ERRORS + 12'(k), '1, error_total[k] + ((k == 5) ? refused_writes : 0),
+                 $sformatf("%s: ERRORS_%0d", case_name, k));
   endtask
 
   // After a case without errors, the last slot's half is VALID and the other one FREE
@@ -1460,6 +1470,251 @@ module samosa_det_tb;
     $display("burst: worst latency %0d of %0d cycles over %0d vectors", worst_latency, LATENCY_LIMIT, latency_count);
   endtask
 
+  // Drive and read the streams a fifth of a period after the edge, away from the clock process
+  task automatic next_cycle();
+    @(posedge clk);
+    #(period_ns * 0.2);
+  endtask
+
+  task automatic offer_rword(input int index, input bit slot, input bit last);
+    rmat_data = case_rmat[index][255:0];
+    rmat_slot = slot;
+    rmat_last = last;
+    rmat_valid = 1'b1;
+  endtask
+
+  task automatic offer_vector(input int index, input logic [6:0] group, input bit slot);
+    vec_data = case_vec[index][223:0];
+    vec_group = group;
+    vec_slot = slot;
+    vec_offer_age = 0;
+    vec_valid = 1'b1;
+  endtask
+
+  // Wait for the offered word to transfer, and withdraw it at the bound
+  task automatic wait_rword(input int bound, output bit taken);
+    int sent;
+    int waited;
+    sent = rwords_sent;
+    waited = 0;
+    while (rwords_sent == sent && waited < bound) begin
+      next_cycle();
+      waited++;
+    end
+    taken = rwords_sent != sent;
+    if (!taken)
+      rmat_valid = 1'b0;
+  endtask
+
+  task automatic wait_vector(input int bound, output bit taken);
+    int accepted;
+    int waited;
+    accepted = vectors_accepted;
+    waited = 0;
+    while (vectors_accepted == accepted && waited < bound) begin
+      next_cycle();
+      waited++;
+    end
+    taken = vectors_accepted != accepted;
+    if (!taken)
+      vec_valid = 1'b0;
+  endtask
+
+  // Send case R words with their own tags and last flags
+  task automatic send_rwords(input int first, input int count);
+    bit taken;
+    for (int i = first; i < first + count; i++) begin
+      offer_rword(i, case_rmat[i][257], case_rmat[i][256]);
+      wait_rword(DIRECTED_TIMEOUT, taken);
+      if (!taken)
+        fatal($sformatf("%s: R word %0d not taken within %0d cycles while filling the halves",
+                        case_name, i, DIRECTED_TIMEOUT));
+    end
+  endtask
+
+  // Queue a vector's eight expected words, saved ones or zeros for a negative index
+  task automatic expect_vector(input int saved);
+    for (int layer = 0; layer < 8; layer++)
+      case_llr[word_total + layer] = saved < 0 ? {7'b0, layer == 7, 48'b0} : retire_llr[8 * saved + layer];
+    word_total += 8;
+    accept_total++;
+  endtask
+
+  // Expected STATUS bits of both halves, with the tag of a FREE half left open
+  function automatic logic [31:0] halves_mask(input logic [1:0] state0, input logic [1:0] state1);
+    return {25'b0, state1 != 2'd0, 2'b11, state0 != 2'd0, 2'b11, 1'b0};
+  endfunction
+
+  function automatic logic [31:0] halves_word(input logic [1:0] state0, input bit tag0,
+                                              input logic [1:0] state1, input bit tag1);
+    return {25'b0, tag1, state1, tag0, state0, 1'b0};
+  endfunction
+
+  // Core reset, configuration of the slots case and empty expectations
+  task automatic retire_start(input string name);
+    core_reset_assert();
+    rmat_valid = 1'b0;
+    vec_valid = 1'b0;
+    wait_cycles(10);
+    core_reset_release();
+    check_reset_values(1'b0);
+    program_config(1'b0);
+    case_name = name;
+    accept_total = 0;
+    word_total = 0;
+    for (int k = 0; k < 6; k++)
+      error_total[k] = 0;
+    $display("%s: core reset, configured", name);
+    next_cycle();
+  endtask
+
+  // Offer the closing R word, and the vector in the first cycle in which that word can transfer
+  task automatic close_with_vector(input int word, input bit word_slot, input bit word_last,
+                                   input int vector, input logic [6:0] group, input bit vector_slot,
+                                   output int accept);
+    bit taken;
+    int offer;
+    int sent;
+    int waited;
+    sent = rwords_sent;
+    offer_rword(word, word_slot, word_last);
+    waited = 0;
+    while (rmat_ready !== 1'b1 && waited < DIRECTED_TIMEOUT) begin
+      next_cycle();
+      waited++;
+    end
+    if (rmat_ready !== 1'b1)
+      fatal($sformatf("%s: rmat_ready never rose for the closing R word", case_name));
+    offer = cycle;
+    offer_vector(vector, group, vector_slot);
+    next_cycle();
+    if (rwords_sent != sent + 1)
+      fail($sformatf("%s: closing R word offered with rmat_ready high in cycle %0d did not transfer at the next edge",
+                     case_name, offer));
+    wait_vector(DIRECTED_TIMEOUT, taken);
+    if (!taken)
+      fatal($sformatf("%s: vector offered in cycle %0d not accepted within %0d cycles", case_name, offer, DIRECTED_TIMEOUT));
+    accept = accept_edge[vectors_accepted - 1];
+    $display("%s: closing R word and vector offered in cycle %0d, vector accepted at edge %0d", case_name, offer, accept);
+    if (accept != offer + 3)
+      fail($sformatf("%s: vector offered in cycle %0d accepted at edge %0d, expected edge %0d after a passing check",
+                     case_name, offer, accept, offer + 3));
+  endtask
+
+  // Wait for the vectors' words, then check the counters and halves
+  task automatic retire_finish(input logic [1:0] state0, input logic [1:0] state1, input bit tag1);
+    wait_drained(case_name);
+    wait_idle();
+    check_counters(0);
+    reg_expect(ADDR_STATUS, halves_mask(state0, state1), halves_word(state0, retire_tag, state1, tag1),
+               {case_name, ": STATUS halves"});
+    $display("%s: done, %0d vectors, %0d words", case_name, vectors_accepted, words_received);
+  endtask
+
+  // The newer half completes between a group-100 vector's check and its transfer
+  task automatic retire_on_completion(input bit new_tag);
+    bit          taken;
+    bit          other;
+    int          accept;
+    int          next_word;
+    logic [31:0] status;
+    other = !retire_tag;
+    retire_start(new_tag ? "retire rule (a), newer half closed by a new tag" :
+                           "retire rule (a), newer half closed by rmat_last");
+
+    // Fill half 0 with a whole slot and half 1 with 206 words of the next
+    send_rwords(0, SLOT_WORDS);
+    send_rwords(SLOT_WORDS, SLOT_WORDS - 1);
+    reg_expect(ADDR_STATUS, halves_mask(2'd2, 2'd1), halves_word(2'd2, retire_tag, 2'd1, other),
+               {case_name, ": STATUS with half 1 one word short"});
+
+    // Close half 1 while the vector is checked
+    expect_vector(-1);
+    error_total[4] = 1;
+    if (new_tag) begin
+      error_total[0] = 1;
+      error_total[1] = 1;
+      close_with_vector(2 * SLOT_WORDS, retire_tag, 1'b0, 0, 7'd100, other, accept);
+      next_word = 2 * SLOT_WORDS + 1;
+    end
+    else begin
+      close_with_vector(2 * SLOT_WORDS - 1, other, 1'b1, 0, 7'd100, other, accept);
+      next_word = 2 * SLOT_WORDS;
+    end
+
+    // Half 0 retires at the acceptance, so the next slot's word must be taken
+    offer_rword(next_word, retire_tag, 1'b0);
+    wait_rword(RELEASE_BOUND, taken);
+    if (!taken) begin
+      reg_read(ADDR_STATUS, status);
+      fail($sformatf("%s: R word %0d of tag %0d not taken within %0d cycles of the vector accepted at edge %0d (STATUS %02h)",
+                     case_name, next_word, retire_tag, RELEASE_BOUND, accept, status[7:0]));
+    end
+    else
+      $display("%s: R word %0d of tag %0d taken at edge %0d", case_name, next_word, retire_tag, cycle);
+
+    // Half 1 still serves its own slot
+    if (!new_tag) begin
+      expect_vector(1);
+      offer_vector(retire_detected, case_vec[retire_detected][230:224], other);
+      wait_vector(DIRECTED_TIMEOUT, taken);
+      if (!taken)
+        fail($sformatf("%s: vector of tag %0d not accepted on half 1", case_name, other));
+    end
+    retire_finish(2'd1, new_tag ? 2'd3 : 2'd2, other);
+  endtask
+
+  // A one-word slot opens and closes the free half between a vector's check and its transfer
+  task automatic retire_on_one_word_slot();
+    bit taken;
+    int accept;
+    retire_start("retire rule (a), one-word slot in the free half");
+    send_rwords(0, SLOT_WORDS);
+    reg_expect(ADDR_STATUS, halves_mask(2'd2, 2'd0), halves_word(2'd2, retire_tag, 2'd0, 1'b0),
+               {case_name, ": STATUS with half 0 alone"});
+
+    // Detect the first vector on half 0 while half 1 opens and completes BAD
+    expect_vector(0);
+    error_total[0] = 1;
+    close_with_vector(SLOT_WORDS, retire_tag, 1'b1, 0, case_vec[0][230:224], retire_tag, accept);
+
+    // Half 0 is retiring, so the next vector of its tag has no R
+    expect_vector(-1);
+    error_total[3] = 1;
+    offer_vector(1, case_vec[1][230:224], retire_tag);
+    wait_vector(DIRECTED_TIMEOUT, taken);
+    if (!taken)
+      fail($sformatf("%s: second vector not accepted", case_name));
+    retire_finish(2'd0, 2'd3, retire_tag);
+  endtask
+
+  // Retire rule (a) from the ports, on the R and vectors of the slots case
+  task automatic test_retire_rule();
+    vec_run = 1'b0;
+    rmat_run = 1'b0;
+    load_case("slots");
+    retire_tag = case_rmat[0][257];
+    retire_detected = vector_total;
+    for (int j = vector_total - 1; j >= 0; j--)
+      if (case_vec[j][231] != retire_tag)
+        retire_detected = j;
+    if (accept_total != vector_total || retire_detected >= vector_total || rword_total < 2 * SLOT_WORDS + 2 ||
+        !case_rmat[SLOT_WORDS - 1][256] || !case_rmat[2 * SLOT_WORDS - 1][256] ||
+        case_rmat[2 * SLOT_WORDS][257] != retire_tag ||
+        case_vec[0][231] != retire_tag || case_vec[1][231] != retire_tag ||
+        case_vec[0][230:224] > 68 || case_vec[1][230:224] > 68)
+      fatal("case slots does not fit the retire rule tests");
+
+    // Save the words of the first vector of each of the first two slots
+    for (int w = 0; w < 8; w++) begin
+      retire_llr[w] = case_llr[w];
+      retire_llr[8 + w] = case_llr[8 * retire_detected + w];
+    end
+    retire_on_completion(1'b0);
+    retire_on_completion(1'b1);
+    retire_on_one_word_slot();
+  endtask
+
   // Test sequence
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -1480,9 +1735,12 @@ module samosa_det_tb;
       "gaps":         test_gaps(case_list == "" ? "random,slots" : case_list);
       "one_group":    test_cases(case_list == "" ? "one_group" : case_list);
       "slots":        test_cases(case_list == "" ? "slots" : case_list);
-      "errors":       test_cases(case_list == "" ? {"errors_early_last,errors_missing_last,errors_double_last,",
-                                                  "errors_overflow,errors_no_half,errors_group_range,",
-                                                  "errors_tag_repeat,errors_wait_filling"} : case_list);
+      "errors": begin
+        test_cases(case_list == "" ? {"errors_early_last,errors_missing_last,errors_double_last,",
+                                      "errors_overflow,errors_no_half,errors_group_range,",
+                                      "errors_tag_repeat,errors_wait_filling"} : case_list);
+        test_retire_rule();
+      end
       "numeric":      test_cases(case_list == "" ? "numeric,numeric_clip,numeric_shift5,numeric_shift15" : case_list);
       "registers":    test_registers(case_list == "" ? "random" : case_list);
       "core_reset":   test_core_reset("workload", "rload_cut");
