@@ -689,6 +689,13 @@ and the top outline is 749.088 x 197.640 um, set by the tile outline, the channe
 10 um and the spine (section Top outline). A later RTL change must give its reason and the report
 line that asked for it, and the outlines are then derived again.
 
+The top's vector input has changed once since, at commit ``8c0b4b1``, so that retire rule (a) is
+decided at the acceptance (section Halves and slot tags). The top testbench's errors run asked for
+it with the line ``BENCH FAIL cycle 23805: retire rule (a), newer half closed by rmat_last: R word
+414 of tag 1 not taken within 32 cycles of the vector accepted at edge 23732 (STATUS 2c)``. The tile
+is unchanged, and the outlines derived again from the new RTL are the same (floorplan of run
+top-r13).
+
 Floorplan
 =========
 

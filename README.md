@@ -38,7 +38,8 @@ removed since. Routing, DRC, LVS, IR (1.38%), power (119.131 mW) and levels pass
 clock tree check passes. Its figures are the record (`runs/signoff.csv`). Release 1.1, one run from
 an empty folder with the release bars, is not made yet.
 
-**RTL freeze.** The RTL is frozen at commit `3684808`. The outlines derived from it are a tile of
+**RTL freeze.** The RTL is frozen at commit `3684808`, and the top's vector input changed once
+since, at `8c0b4b1`, to decide retire rule (a) at the acceptance (specification, section RTL freeze). The outlines derived from it are a tile of
 81.648 x 51.840 um (core at 58% of the synthesized scan cells, 1.6:1) and a top of
 749.088 x 197.640 um (channels of 9.632 um at the SRAMs and 4.32 um between tiles, under the
 10 um rule). The derivations are in the specification, section Floorplan.
