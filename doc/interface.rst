@@ -186,8 +186,9 @@ Vector stream
 the cycle after a successful check, for that one cycle only, and it falls at the next edge whether
 or not a transfer took place. For a vector first offered in cycle t, the check is in cycle t+1,
 ``vec_ready`` is 1 in cycle t+2 at the earliest, and the earliest transfer is at edge t+3. After a
-transfer at edge A the next vector can transfer at edge A+3 at the earliest, so the stream takes at
-most one vector every three cycles, against the required one every eight.
+transfer at edge A the next vector can transfer at edge A+5 at the earliest, because the check waits
+for the serializer's reservation, so the stream takes at most one vector every five cycles, against
+the required one every eight.
 
 The check passes when all of the following hold in the cycle of the check:
 
@@ -263,7 +264,7 @@ The register port is a four-phase request and acknowledge handshake on ``clk_reg
 
 Your host must raise ``reg_req`` only while ``reg_ack`` is 0, hold ``reg_we``, ``reg_addr`` and
 ``reg_wdata`` stable while ``reg_req`` is 1, and hold ``reg_req`` until ``reg_ack`` is 1.
-``reg_ack`` rises within six ``clk_reg`` cycles of ``reg_req`` rising and falls within three cycles
+``reg_ack`` rises within six ``clk_reg`` cycles of ``reg_req`` rising and falls within four cycles
 of ``reg_req`` falling, so an access takes about eight ``clk_reg`` cycles (40 ns). While the core
 is in reset, a request gets no acknowledge, and it is performed after the core leaves reset.
 
