@@ -103,10 +103,11 @@ set setup_margin_ps 10
 set hold_margin_ps 10
 
 # eco
-# A second round runs only where the first leaves a miss. The first round's route moves nets that it did not
-# change (top-r12: one SRAM write-data launch net lost 4 fF, and two endpoints went from +7.75 to -3.86 ps of
-# hold), and a second round with small margins changes only the few cells that mend them.
-set eco_rounds 2
+# A second round, where the first leaves a miss, changes only the few cells that mend it, with the small
+# margins below. The first round's route moves nets that it did not change (top-r12: one SRAM write-data
+# launch net lost 4 fF, and two endpoints went from +7.75 to -3.86 ps of hold). The top runs one round, since
+# a second one adds about 50 minutes to a whole run of about seven hours.
+set eco_rounds 1
 # Setup is repaired with room for the new routes of the nets that the round changes. On top-r11 a repair to
 # +15.3 ps on the extracted wires read -6.2 ps after the round's route.
 set eco_setup_margin_ps 35

@@ -108,9 +108,10 @@ constraint and floorplan checks, and `signoff run --early` on the placed tile an
 go on through the clock tree, global and detailed routing, the post-route timing ECO, fill,
 extraction and GDS. The ECO stage (`11_eco`) extracts the routed database and times both modes at SS,
 TT and FF; where setup, hold, slew or capacitance is missed at any of them it repairs on those
-parasitics, legalizes only the new and resized cells and routes again the nets that changed. A second
-round, with small margins and only the repairs of what is still missed, runs where the first leaves a
-miss, and a level that misses nothing keeps its routed database unchanged. `make handoff`
+parasitics, legalizes only the new and resized cells and routes again the nets that changed. On the
+tile a second round, with small margins and only the repairs of what is still missed, runs where the
+first leaves a miss (the top's settings allow one round), and a level that misses nothing keeps its
+routed database unchanged. `make handoff`
 collects the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC,
 pin order and scan chains) under `build/handoff`. `make signoff` rebuilds both levels to GDS,
 runs `signoff` on the tile and then the top, then the project's own checks (`make own-checks`) and
