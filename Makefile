@@ -235,16 +235,23 @@ own-checks: $(OWN_CHECKS)
 
 # whole sign-off of both levels from a clean checkout, then the own checks and the hand-off views
 # Every part runs even after a failing one, and the target fails if any part failed. A release run takes
-# SIGNOFF_FLAGS=--release, which allows no open item. The top's sign-off runs after the tile's, whose
-# result its levels check reads, and beside the own checks and the hand-off, one at a time.
+# SIGNOFF_FLAGS=--release, which allows no open item. The tile's sign-off runs beside the top's stages, on
+# threads of its own, and the top's sign-off after it, whose levels check reads the tile's result, beside
+# the own checks and the hand-off, one at a time.
 SIGNOFF_FLAGS ?=
-signoff: tile-gds tile-views top-gds
+TILE_SIGNOFF_THREADS ?= 2
+signoff-tile: tile-gds tile-views
+	$(SIGNOFF) run signoff/ssfe_tile.toml -j $(TILE_SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/ssfe_tile/logs/signoff.log 2>&1; \
+	echo $$? > build/ssfe_tile/signoff.status; \
+	tail -1 build/ssfe_tile/logs/signoff.log
+signoff: signoff-tile top-gds
 	status=0; \
-	$(SIGNOFF) run signoff/ssfe_tile.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	cat build/ssfe_tile/logs/signoff.log; \
+	test "$$(cat build/ssfe_tile/signoff.status)" = 0 || status=1; \
 	$(SIGNOFF) run signoff/samosa_det.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) > build/samosa_det/logs/signoff.log 2>&1 & \
 	top=$$!; \
 	$(MAKE) -k -j1 own-checks handoff || status=1; \
 	wait $$top || status=1; \
 	cat build/samosa_det/logs/signoff.log; \
 	exit $$status
-.PHONY: signoff
+.PHONY: signoff signoff-tile

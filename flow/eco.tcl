@@ -91,8 +91,15 @@ for {set round 1} {$round <= $eco_rounds && [llength $found]} {incr round} {
   foreach line [regexp -all -line -inline {^eco clean: .*$} $text] {
     say "eco round $round: $line"
   }
-  extract r$round $out/11_eco_r$round.odb
-  set found [misses r$round $out/11_eco_r$round.odb]
+  # Time the round's result only where another round may follow, since the final stage extracts and times it
+  # again at every corner.
+  if {$round < $eco_rounds} {
+    extract r$round $out/11_eco_r$round.odb
+    set found [misses r$round $out/11_eco_r$round.odb]
+  } else {
+    say "eco round $round: the last round; the final stage times its result"
+    set found {}
+  }
   if {$round > 1} {
     file delete $round_db
   }

@@ -110,12 +110,13 @@ extraction and GDS. The ECO stage (`11_eco`) extracts the routed database and ti
 TT and FF; where setup, hold, slew or capacitance is missed at any of them it repairs on those
 parasitics, legalizes only the new and resized cells and routes again the nets that changed. On the
 tile a second round, with small margins and only the repairs of what is still missed, runs where the
-first leaves a miss (the top's settings allow one round), and a level that misses nothing keeps its
-routed database unchanged. `make handoff`
+first leaves a miss (the top's settings allow one round). The last round's result is timed by the
+final stage, and a level that misses nothing keeps its routed database unchanged. `make handoff`
 collects the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC,
 pin order and scan chains) under `build/handoff`. `make signoff` rebuilds both levels to GDS,
-runs `signoff` on the tile and then the top, then the project's own checks (`make own-checks`) and
-the hand-off; every part runs, and the target fails if any of them fails. The own checks are the four-state reset run, the scan shift through every chain of
+runs `signoff` on the tile while the top is built (on `TILE_SIGNOFF_THREADS`, default 2) and then on
+the top, beside the project's own checks (`make own-checks`) and the hand-off; every part runs, and
+the target fails if any of them fails. The own checks are the four-state reset run, the scan shift through every chain of
 the routed levels, the SLVT share, the clock tree (insertion delay, skew and tile alignment), the top
 channel widths, flat timing across both levels, and the floorplan and flow checks, which include the
 tile utilization against 58%.
