@@ -309,6 +309,26 @@ are placed instances without taps and fill. tile-r3 was built again from a clean
      - 73,693 placed cells; hold buffers 3,856 at the tree, 571 at global route, 101 in the ECO
        round; 1,877 SLVT (2.55%); 1 slew miss (102.3 ps at a tile pin); clock slew 39.9 ps; wire
        1.630 m
+   * - tile-r8
+     - the flow of ``ae3caa4`` to ``e670d7d`` from an empty folder, 13 threads (the ECO at three corners)
+     - sign-off (SIGNOFF PASS, record written)
+     - +28.8 (global route); +33.2 (extracted, ECO stage); +33.4 (sign-off)
+     - 0
+     - +8.1 ps (extracted, three corners)
+     - none
+     - 0 after detailed route
+     - the same as tile-r7; the ECO stage found no miss at SS, TT or FF
+   * - top-r13
+     - ``8c0b4b1`` (retire rule (a) at the acceptance); the flow of ``e670d7d`` on tile-r8, from
+       synthesis, 13 threads
+     - detailed route, stopped in its third pass after 3 h 8 min
+     - -5.8 (global route, on the vector inputs)
+     - -0.014
+     - +8.7 ps (global route)
+     - none
+     - 31,254 after pass 0, 3,975 after pass 1
+     - 50,565 synthesized cells; hold buffers 3,819 at the tree, 1,007 at global route; 890 SLVT
+       (1.21%) at global route
 
 The records:
 
@@ -328,5 +348,6 @@ The records:
 * ``latency-trace.rst``: the workload's worst vector traced edge by edge on the RTL (``make latency-trace``), 54 cycles
   against the budget's 54 and the bound of 56.
 * ``top-closure.rst``: the causes of release 1.0's top misses and their fixes, runs tile-r5, top-r8b, top-s1, top-s2,
-  top-s2b, top-r10, tile-r6, top-r11, tile-r7 and top-r12, and the ECO route's DRT-1231 stops read on top-r10b.
+  top-s2b, top-r10, tile-r6, top-r11, tile-r7, top-r12, tile-r8 and top-r13, and the ECO route's DRT-1231 stops read
+  on top-r10b.
 * ``release-1.0.rst``: the release run of commit ``b8764ba``, its verdicts, own checks and hand-off listing.

@@ -645,12 +645,98 @@ top, hold reads +6.7 ps at FF (top-r11: -6.1 ps).
 
    top-r12 after its ECO round (``make build/samosa_det/routed.png``).
 
+tile-r8 and top-r13
+===================
+
+Four changes went into one run from an empty build folder: retire rule (a) decided at the acceptance
+in the top's vector input (``8c0b4b1``), the post-route ECO and the final report timed at SS, TT and
+FF (``ae3caa4``), a second ECO round with small margins where the first leaves a miss (``5b325dd``;
+the top's settings allow one round since ``74e7aed``), and flat timing judging hold at SS as well
+(``0638e3f``). The run was ``make -j2 tile-droute top-synth NUM_THREADS=13`` in a clone of
+``ae3caa4`` (08:26 to 09:00 UTC), then ``make -j2 signoff NUM_THREADS=13 SIGNOFF_FLAGS=--record`` of
+``e670d7d`` from 09:10. A start at 09:01 on 12 threads had built the tile's ECO stage, final stage,
+GDS and views, and was stopped in the top's power grid. The clone took the testbench, document and
+pending-list commits up to ``1a64765`` at 11:20 and ``74e7aed`` at 12:20, before any stage that reads
+them.
+
+tile-r8 is tile-r7 again: global route +28.8 / +10.0 ps, and the ECO stage, now at three corners,
+found no miss (setup +33.2 ps, hold +8.1 ps, no slew or capacitance miss) and passed the routed
+database on unchanged. ``signoff run signoff/ssfe_tile.toml --record`` (2 threads, beside the top's
+detailed route) gave ``SIGNOFF PASS ssfe_tile: 27 passed`` with tile-r7's figures (setup +33.4 ps,
+hold +8.1 ps, 4.6067 mW, 17,709 synthesized cells).
+
+The top (50,565 synthesized cells) reached detailed route in 1 hour 36 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top stage
+     - top-r12
+     - top-r13
+   * - tree: balance, tiles from the registers' mean; delay buffers
+     - -8.8 to +0.9 ps
+     - -7.4 to +10.9 ps; 284
+   * - tree: hold buffers; timing after repair
+     - 3,856; +4.4 / +7.4 ps
+     - 3,819; +7.7 / +8.5 ps
+   * - global route: setup before and after repair; SLVT
+     - +35.1 ps after repair; 1,392
+     - -81.3 ps, +29.5 ps; 364, then 890 (1.21%) after legalization
+   * - global route: hold buffers (route, legalization)
+     - 177 + 394
+     - 164 + 843
+   * - global route, end: setup / hold on the routed estimate
+     - +35.1 / +10.0 ps
+     - -5.8 ps (TNS -14.1 ps) / +8.7 ps
+   * - detailed route
+     - 29,305 to 0 in 2 h 26 min
+     - 31,254 after pass 0 (68 min), 3,975 after pass 1 (103 min), 3,301 at 30% of pass 2; stopped
+
+The last hold repair at global route (843 buffers against 394) took setup to -5.8 ps on the vector
+inputs. The worst path is ``vec_data[127]`` through seven hold buffers into
+``u_vec_input.vector[127]_reg``. Its input delay counts from
+``u_issue_ctrl.g_set[0].g_word[2].stored[154]_reg``, behind a clock gate, which the register clock
+reaches at 677.7 ps at SS and 363.0 ps at FF, where the capture register's clock, on a wire-heavy
+branch through a balance delay, arrives at 615.3 ps and 437.8 ps. The reference register is 62 ps
+late at SS and 75 ps early at FF, so the port both loses setup at SS and needs about 90 ps of hold
+delay at FF. This is the cause of design review R7 (most hold buffers serve input ports), seen
+across corners, and it is not fixed.
+
+The detailed route was the slowest so far, and at that pace the run would not have reached sign-off
+within the working session, so it was stopped at 13:55 after 3 hours 8 minutes. A global route of
+the stopped run's ``9_groute.odb`` with the flow's settings (a quarter of every layer held back) gave
+this use of each layer's tracks, without overflow after the router's extra iterations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - M2 (H)
+     - M3 (V)
+     - M4 (H)
+     - M5 (V)
+     - M6 (H)
+     - M7 (V)
+   * - Usage
+     - 42.0%
+     - 23.5%
+     - 41.6%
+     - 7.6%
+     - 32.3%
+     - 0.2%
+
+The long die sends most wire east to west, so the horizontal layers carry it, and M2, which also
+holds every cell's pin access, carries the most.
+
 What is open
 ============
 
+- The top with retire rule (a) at the acceptance and the ECO at three corners is not laid out yet:
+  top-r13 was stopped in detailed route.
 - top-r12 misses hold by 3.9 ps at FF on two SRAM write-data inputs, because the round routed an
-  unchanged net again (4 fF less), and one tile pin's slew by 2.3 ps; the ECO round's hold margin of
-  10 ps and its shorter route are not yet run, and the margin would not cover that net's move.
+  unchanged net again (4 fF less), and one tile pin's slew by 2.3 ps. The ECO round's hold margin of
+  10 ps and its shorter route are not yet run on the top, and the margin would not cover that net's
+  move.
 - The record (``runs/signoff.csv``) holds tile-r7's and top-r12's figures. Release 1.1 is one run
   from an empty folder with the release bars, whose slacks must lie within 2% of the period of them.
 - The own checks scan shift, clock tree and channels, and the hand-off, were not run on top-r10.

@@ -28,15 +28,21 @@ routed estimate at global route with the slew buffers kept and slew repaired wit
 views taken at the top's edges and carrying their registers' mean clock insertion for the tap
 balance, an early derate on the tile's view that matches flat timing, registers on branch nets of the
 tree given leaf buffers of their own, and an ECO round that routes only the changed nets. The latest
-run, tile-r7 and top-r12 (`make -j2 signoff NUM_THREADS=10 SIGNOFF_FLAGS=--record` of `77880d6`, the
-tile from its tree and the top from its floorplan), ends `SIGNOFF PASS ssfe_tile` and
+signed-off run, tile-r7 and top-r12 (`make -j2 signoff NUM_THREADS=10 SIGNOFF_FLAGS=--record` of
+`77880d6`, the tile from its tree and the top from its floorplan), ends `SIGNOFF PASS ssfe_tile` and
 `SIGNOFF FAIL samosa_det`: the top meets setup (+16.8 ps at SS) and clock slew (39.9 ps at TT), and
 misses hold by 3.9 ps at FF on two SRAM write-data inputs and one tile pin's slew (102.3 ps against
 100); its only failed check, clocks, failed on a pending row that nothing failed under any more,
 removed since. Routing, DRC, LVS, IR (1.38%), power (119.131 mW) and levels pass, and the wire is
 1.630 m. Flat timing agrees with the top (the same -3.9 ps hold endpoint, setup +15.4 ps), and the
-clock tree check passes. Its figures are the record (`runs/signoff.csv`). Release 1.1, one run from
-an empty folder with the release bars, is not made yet.
+clock tree check passes. Its figures are the record (`runs/signoff.csv`).
+
+Since top-r12 the top's RTL decides retire rule (a) at the acceptance, the ECO stage and the final
+report time SS, TT and FF, and flat timing judges hold at SS too. Their run, tile-r8 and top-r13 from
+an empty build folder, signed the tile off again (`SIGNOFF PASS ssfe_tile`, tile-r7's figures) and
+was stopped in the top's detailed route after 3 hours 8 minutes (3,301 violations in its third
+pass), so the top with these changes is not laid out or signed off yet. Release 1.1, one run from an
+empty folder with the release bars, is not made yet.
 
 **RTL freeze.** The RTL is frozen at commit `3684808`, and the top's vector input changed once
 since, at `8c0b4b1`, to decide retire rule (a) at the acceptance (specification, section RTL freeze). The outlines derived from it are a tile of
@@ -130,13 +136,20 @@ thread count.
 
 ## Known open items
 
+- The top with the RTL of `8c0b4b1` and the ECO at three corners is not laid out: top-r13 was
+  stopped in detailed route, which ran slower than any before (31,254 violations after the first pass
+  in 68 minutes, 3,975 after the second in 103). A whole run on one machine takes about eight hours
+  at that pace, more than a working session (`runs/top-closure.rst`, tile-r8 and top-r13).
 - top-r12 (the record) misses hold by 3.9 ps at FF on two SRAM write-data inputs, and one tile
   pin's slew by 2.3 ps (a tile 4 input, as on top-r11). The hold paths read +7.75 ps before the ECO
   round; the round routed their launch register's output net again without changing it, and its
-  capacitance fell from 10.95 to 6.95 fF. The round's hold margin is 10 ps since, which would not
-  have covered that move, and its route leaves the violations that its first passes leave to the
-  clean-up session; neither is run yet. Flat timing fails on the same two endpoints
-  (`runs/top-closure.rst`, tile-r7 and top-r12).
+  capacitance fell from 10.95 to 6.95 fF. Flat timing fails on the same two endpoints
+  (`runs/top-closure.rst`, tile-r7 and top-r12). The pending rows are keyed to those two items.
+- The vector inputs' port delays count from a register behind a clock gate, which is 62 ps later
+  than the capture registers at SS and 75 ps earlier at FF on top-r13's global route, so those ports
+  need about 90 ps of hold delay at FF and lose setup at SS (design review R7).
+- The flat timing check's hold judgment at SS has not yet run on a routed top, nor been seen to fail
+  on a bad input.
 - The clock tree check drives the tile's clock port from a BUFx12 with no wire, a sharper edge than
   the tile's pin sees in the top (about 55 ps at SS), so it reads the tile's mean insertion about
   8 ps below the view's (187.0 against 195.1 ps at SS).
