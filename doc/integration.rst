@@ -181,8 +181,9 @@ Both resets are active low and asynchronous at the pins. You can assert and rele
 time. Each pin is sampled by a four-flop synchronizer (``reset_sync``) in its own clock domain, and
 ``rst_reg_n`` by one in each domain. Because the kit's scan flops have no asynchronous reset, the
 logic behind them uses synchronous reset, and the asserting edge is synchronized as well as the
-releasing one. Both edges reach the logic at the fourth edge of the domain's clock after the pin
-changes, and the clocks must therefore run while a reset is asserted.
+releasing one. The synchronized reset changes at the fourth edge of the domain's clock after the pin
+changes, and the registers behind it take the reset at the fifth, so the clocks must run while a reset
+is asserted.
 
 Hold ``rst_n`` low for at least two ``clk`` periods and ``rst_reg_n`` for at least five ``clk_reg``
 periods. At power-up, hold both low together for at least five ``clk_reg`` periods.
