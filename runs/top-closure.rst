@@ -694,13 +694,16 @@ The top (50,565 synthesized cells) reached detailed route in 1 hour 36 minutes:
 
 The last hold repair at global route (843 buffers against 394) took setup to -5.8 ps on the vector
 inputs. The worst path is ``vec_data[127]`` through seven hold buffers into
-``u_vec_input.vector[127]_reg``. Its input delay counts from
-``u_issue_ctrl.g_set[0].g_word[2].stored[154]_reg``, behind a clock gate, which the register clock
-reaches at 677.7 ps at SS and 363.0 ps at FF, where the capture register's clock, on a wire-heavy
-branch through a balance delay, arrives at 615.3 ps and 437.8 ps. The reference register is 62 ps
-late at SS and 75 ps early at FF, so the port both loses setup at SS and needs about 90 ps of hold
-delay at FF. This is the cause of design review R7 (most hold buffers serve input ports), seen
-across corners, and it is not fixed.
+``u_vec_input.vector[127]_reg``. Its input delay counts from the register clock pin nearest the mean,
+which the routed estimate puts at 677.7 ps at SS and 363.0 ps at FF (a session with FF alone picks a
+pin at 363.7 ps, so two corners in one session do not move it). The capture register's clock, on the
+west branch through a balance delay buffer and a leaf buffer 25 ps of wire away from its driver,
+arrives at 615.3 ps at SS and 437.8 ps at FF. Its branch is wire-heavy, and wire delay is the same at
+every corner while cell delay is about 1.9 times longer at SS, so the register sits 62 ps before the
+mean at SS and 75 ps after it at FF. The port then loses setup at SS and needs about 90 ps of hold
+delay at FF, and both offsets exceed the 55.6 ps by which sign-off's clocks check lets a port register
+stand off the mean. The tree stage had balanced the registers to within 5.4 ps of the mean at SS; what
+moved this branch between the tree and the end of global route was not read.
 
 The detailed route was the slowest so far, and at that pace the run would not have reached sign-off
 within the working session, so it was stopped at 13:55 after 3 hours 8 minutes. A global route of

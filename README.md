@@ -145,9 +145,10 @@ thread count.
   round; the round routed their launch register's output net again without changing it, and its
   capacitance fell from 10.95 to 6.95 fF. Flat timing fails on the same two endpoints
   (`runs/top-closure.rst`, tile-r7 and top-r12). The pending rows are keyed to those two items.
-- The vector inputs' port delays count from a register behind a clock gate, which is 62 ps later
-  than the capture registers at SS and 75 ps earlier at FF on top-r13's global route, so those ports
-  need about 90 ps of hold delay at FF and lose setup at SS (design review R7).
+- On top-r13's global route the vector input registers, on a wire-heavy branch of the tree, sit
+  62 ps before the registers' mean clock arrival at SS and 75 ps after it at FF, beyond the 55.6 ps
+  that sign-off allows a port register; those ports took seven hold buffers and lost setup. The tree
+  stage had them within 5.4 ps at SS, and what moved them was not read.
 - The flat timing check's hold judgment at SS has not yet run on a routed top, nor been seen to fail
   on a bad input.
 - The clock tree check drives the tile's clock port from a BUFx12 with no wire, a sharper edge than
