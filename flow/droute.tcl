@@ -9,6 +9,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 
 # route globally again for the guides, then in detail
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route
 # a DRC report after every pass, to read which rules and layers the router is left with
 detailed_route -output_drc $out/reports/10_route_drc.rpt -drc_report_iter_step 1 -verbose 1

@@ -6,6 +6,9 @@ set ::clock_tree_built 1
 source $rc_file
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_clock_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set block [ord::get_db_block]
 
 # take the non-default rules off the clock nets, as the routing session does

@@ -4,6 +4,9 @@ source flow/eco_mode.tcl
 source flow/setup_repair.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_clock_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set_dont_use $dont_use_cells
 
 # balance the tile taps in the first round, ahead of the repairs that follow them

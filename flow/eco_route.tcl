@@ -5,6 +5,9 @@ read_db $::env(ECO_DB)
 source $rc_file
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_clock_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set block [ord::get_db_block]
 
 # A cell's footprint is its master without the threshold-voltage suffix: the kit's flavours of a cell

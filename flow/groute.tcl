@@ -20,6 +20,9 @@ set_dont_use $dont_use_cells
 # route with a quarter of each layer held back for the detailed router
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_clock_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_report_file $out/reports/9_congestion.rpt
 
 # Estimate parasitics before the constraints, because the SDC picks the register clock pin nearest the

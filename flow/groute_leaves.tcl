@@ -8,6 +8,9 @@ set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_clock_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # split each leaf over the limit, legalize the new buffers and route again
 # Clock wires routed on M4 to M7 read slower than the tree's estimate on M5: at the top, leaves of the

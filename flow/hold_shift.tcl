@@ -14,6 +14,9 @@ set stage $::env(STAGE)
 set parasitics $::env(HOLD_PARASITICS)
 if {$parasitics eq "global_routing"} {
   set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+  foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
   global_route -congestion_report_file $out/reports/${stage}_shift_congestion.rpt
 }
 estimate_parasitics -$parasitics

@@ -128,6 +128,10 @@ set eco_tile_balance_ps 15
 
 # routing
 set route_adjustment 0.25
+# Per-layer adjustments after the one above, as layer and fraction pairs. top-r13b's global route with
+# {M2 0.5 M3 0.35 M5 0.15 M6 0.15 M7 0.15}, meant to move the long east-west nets from M2 up to M4 and M6,
+# took its leaf passes 50 minutes against 18 and read setup -346.8 ps before repair against -81.3 ps.
+set route_layer_adjustments {}
 # Slew is repaired at global route 20% under each limit, for the extracted wires of long nets.
 set route_slew_margin_pct 20
 # Setup is repaired on the routed estimate with 35 ps, the difference between that estimate and extraction

@@ -81,6 +81,7 @@ set eco_reroute changed
 
 # routing
 set route_adjustment 0.25
+set route_layer_adjustments {}
 # slew repair margin at global route, in percent of each limit
 set route_slew_margin_pct 0
 set route_setup_margin_ps 10

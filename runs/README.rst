@@ -329,6 +329,16 @@ are placed instances without taps and fill. tile-r3 was built again from a clean
      - 31,254 after pass 0, 3,975 after pass 1
      - 50,565 synthesized cells; hold buffers 3,819 at the tree, 1,007 at global route; 890 SLVT
        (1.21%) at global route
+   * - top-r13b
+     - top-r13 from its tree, with per-layer global-route adjustments (M2 0.5, M3 0.35, M5 to M7 0.15),
+       14 threads (scratch)
+     - global route, stopped in its repair
+     - -346.8 (before repair; top-r13: -81.3)
+     - -69.59
+     - -39.6 ps before repair
+     - none
+     - not routed
+     - leaf passes 50 min against 18
 
 The records:
 
@@ -348,6 +358,6 @@ The records:
 * ``latency-trace.rst``: the workload's worst vector traced edge by edge on the RTL (``make latency-trace``), 54 cycles
   against the budget's 54 and the bound of 56.
 * ``top-closure.rst``: the causes of release 1.0's top misses and their fixes, runs tile-r5, top-r8b, top-s1, top-s2,
-  top-s2b, top-r10, tile-r6, top-r11, tile-r7, top-r12, tile-r8 and top-r13, and the ECO route's DRT-1231 stops read
+  top-s2b, top-r10, tile-r6, top-r11, tile-r7, top-r12, tile-r8, top-r13 and top-r13b, and the ECO route's DRT-1231 stops read
   on top-r10b.
 * ``release-1.0.rst``: the release run of commit ``b8764ba``, its verdicts, own checks and hand-off listing.

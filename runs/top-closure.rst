@@ -731,6 +731,14 @@ this use of each layer's tracks, without overflow after the router's extra itera
 The long die sends most wire east to west, so the horizontal layers carry it, and M2, which also
 holds every cell's pin access, carries the most.
 
+A scratch run, top-r13b, tried to take load off M2 for the detailed router: top-r13's databases up to
+the tree, with per-layer adjustments of 0.5 on M2, 0.35 on M3 and 0.15 on M5 to M7 after the flow's
+0.25 (``route_layer_adjustments`` in the top's settings, empty in the flow), from 13:55 on 14 threads.
+Its global route took the leaf passes 50 minutes against top-r13's 18, and read setup -346.8 ps (TNS
+-69.59 ns) and hold -39.6 ps before repair, against -81.3 ps (TNS -2.84 ns) and -9.9 ps. The nets
+took detours, so the run was stopped in that repair and the flow keeps one adjustment for every layer.
+Its detailed route was not reached.
+
 What is open
 ============
 
