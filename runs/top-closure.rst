@@ -694,16 +694,34 @@ The top (50,565 synthesized cells) reached detailed route in 1 hour 36 minutes:
 
 The last hold repair at global route (843 buffers against 394) took setup to -5.8 ps on the vector
 inputs. The worst path is ``vec_data[127]`` through seven hold buffers into
-``u_vec_input.vector[127]_reg``. Its input delay counts from the register clock pin nearest the mean,
-which the routed estimate puts at 677.7 ps at SS and 363.0 ps at FF (a session with FF alone picks a
-pin at 363.7 ps, so two corners in one session do not move it). The capture register's clock, on the
-west branch through a balance delay buffer and a leaf buffer 25 ps of wire away from its driver,
-arrives at 615.3 ps at SS and 437.8 ps at FF. Its branch is wire-heavy, and wire delay is the same at
-every corner while cell delay is about 1.9 times longer at SS, so the register sits 62 ps before the
-mean at SS and 75 ps after it at FF. The port then loses setup at SS and needs about 90 ps of hold
-delay at FF, and both offsets exceed the 55.6 ps by which sign-off's clocks check lets a port register
-stand off the mean. The tree stage had balanced the registers to within 5.4 ps of the mean at SS; what
-moved this branch between the tree and the end of global route was not read.
+``u_vec_input.vector[127]_reg``. Its input delay counts from the register clock pin that the
+constraints pick as nearest the mean when they are read. Read on ``9_groute.odb`` with the routed
+estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock arrival (ps)
+     - SS
+     - FF
+   * - registers' mean, one corner in the session
+     - 638.0
+     - about 363.7 (the pin picked)
+   * - reference pin in the flow's session with SS and FF (``stored[154]_reg`` of ``u_issue_ctrl``)
+     - 677.7
+     - 363.0
+   * - capture register ``u_vec_input.vector[127]_reg``
+     - 615.3
+     - 437.8
+
+With both corners loaded, the pick sits at the fast corner's mean and 39.7 ps after the slow
+corner's, so the flow reads these ports' setup at SS about 40 ps worse than sign-off, which reads the
+constraints at one corner at a time. The capture register itself is 22.7 ps before the mean at SS and
+74 ps after it at FF: its branch (the west trunk, a balance delay buffer and a leaf buffer 25 ps of
+wire from its driver) carries more wire delay, which is the same at every corner, while cell delay is
+about 1.75 times longer at SS. The port therefore needs about 90 ps of hold delay at FF, and its 74 ps
+exceeds the 55.6 ps by which sign-off's clocks check lets a port register stand off the mean. At the
+tree, on placement parasitics, the register was 42.5 ps before the SS mean (564.5 against 607.0 ps).
 
 The detailed route was the slowest so far, and at that pace the run would not have reached sign-off
 within the working session, so it was stopped at 13:55 after 3 hours 8 minutes. A global route of

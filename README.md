@@ -146,9 +146,10 @@ thread count.
   capacitance fell from 10.95 to 6.95 fF. Flat timing fails on the same two endpoints
   (`runs/top-closure.rst`, tile-r7 and top-r12). The pending rows are keyed to those two items.
 - On top-r13's global route the vector input registers, on a wire-heavy branch of the tree, sit
-  62 ps before the registers' mean clock arrival at SS and 75 ps after it at FF, beyond the 55.6 ps
-  that sign-off allows a port register; those ports took seven hold buffers and lost setup. The tree
-  stage had them within 5.4 ps at SS, and what moved them was not read.
+  22.7 ps before the registers' mean clock arrival at SS and 74 ps after it at FF, beyond the 55.6 ps
+  that sign-off allows a port register at FF. In the flow's sessions with SS and FF loaded, the port
+  delays' reference pin sits at the FF mean and 39.7 ps after the SS mean, so the flow reads those
+  ports' setup at SS about 40 ps worse than sign-off does (`runs/top-closure.rst`, tile-r8 and top-r13).
 - The flat timing check's hold judgment at SS has not yet run on a routed top, nor been seen to fail
   on a bad input.
 - The clock tree check drives the tile's clock port from a BUFx12 with no wire, a sharper edge than
