@@ -704,24 +704,38 @@ estimate:
    * - Clock arrival (ps)
      - SS
      - FF
-   * - registers' mean, one corner in the session
+   * - registers' mean (``mean_clock_arrival``, one corner in the session)
      - 638.0
-     - about 363.7 (the pin picked)
-   * - reference pin in the flow's session with SS and FF (``stored[154]_reg`` of ``u_issue_ctrl``)
+     - 386.9
+   * - reference pin, session with SS alone (``u_rloader.word_select[2]_reg``), late arrival
+     - 676.5
+     -
+   * - reference pin, the flow's session with SS and FF (``stored[154]_reg`` of ``u_issue_ctrl``):
+       late arrival at SS (setup), early at FF (hold)
      - 677.7
      - 363.0
-   * - capture register ``u_vec_input.vector[127]_reg``
+   * - capture register ``u_vec_input.vector[127]_reg``: early arrival at SS (setup), late at FF
+       (hold)
      - 615.3
      - 437.8
+   * - capture register, midpoint of its early and late arrivals, against the mean
+     - +18.2
+     - +25.8
 
-With both corners loaded, the pick sits at the fast corner's mean and 39.7 ps after the slow
-corner's, so the flow reads these ports' setup at SS about 40 ps worse than sign-off, which reads the
-constraints at one corner at a time. The capture register itself is 22.7 ps before the mean at SS and
-74 ps after it at FF: its branch (the west trunk, a balance delay buffer and a leaf buffer 25 ps of
-wire from its driver) carries more wire delay, which is the same at every corner, while cell delay is
-about 1.75 times longer at SS. The port therefore needs about 90 ps of hold delay at FF, and its 74 ps
-exceeds the 55.6 ps by which sign-off's clocks check lets a port register stand off the mean. At the
-tree, on placement parasitics, the register was 42.5 ps before the SS mean (564.5 against 607.0 ps).
+The arrivals in a path report carry the constraints' 5% early and late derates on the clock paths:
+setup launches from the reference pin's late arrival and captures on the register's early one, and
+hold the other way round, which puts about 62 ps at SS and 75 ps at FF between launch and capture
+for registers near the mean. A session with SS alone picks another reference pin, whose late arrival
+is within 1.2 ps of the two-corner pick's, so the flow reads these ports as sign-off does. (This
+record first set the late and early arrivals against the mean, and read them as the pick sitting
+40 ps after the SS mean and the register 74 ps after the FF mean; that was the derates.) On the
+midpoint of the early and late arrivals, which the mean uses, the 572 port registers of ``clk`` lie
+within -23.4 to +26.6 ps of the mean at SS and -19.0 to +27.9 ps at FF, inside the 55.6 ps of
+sign-off's clocks check (read per corner in one-thread sessions during top-r13's resumed detailed
+route). The -5.8 ps is the port budget itself: with a minimum input delay of 0, hold at FF needs
+about 89 ps of data path after the reference's early arrival (452.0 against 363.0 ps), which the hold
+buffers give as about 230 ps at SS, where the 722 ps input budget leaves about 280 ps for the whole
+path after the derates.
 
 The detailed route was the slowest so far, and at that pace the run would not have reached sign-off
 within the working session, so it was stopped at 13:55 after 3 hours 8 minutes. A global route of

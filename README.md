@@ -145,11 +145,11 @@ thread count.
   round; the round routed their launch register's output net again without changing it, and its
   capacitance fell from 10.95 to 6.95 fF. Flat timing fails on the same two endpoints
   (`runs/top-closure.rst`, tile-r7 and top-r12). The pending rows are keyed to those two items.
-- On top-r13's global route the vector input registers, on a wire-heavy branch of the tree, sit
-  22.7 ps before the registers' mean clock arrival at SS and 74 ps after it at FF, beyond the 55.6 ps
-  that sign-off allows a port register at FF. In the flow's sessions with SS and FF loaded, the port
-  delays' reference pin sits at the FF mean and 39.7 ps after the SS mean, so the flow reads those
-  ports' setup at SS about 40 ps worse than sign-off does (`runs/top-closure.rst`, tile-r8 and top-r13).
+- On top-r13's global route the vector inputs miss setup by 5.8 ps on the routed estimate after the
+  last hold repair: with a minimum input delay of 0 and the constraints' 5% clock derates, hold at FF
+  needs about 89 ps of data path, which the hold buffers give as about 230 ps at SS, against about
+  280 ps that the 722 ps input budget leaves. The port registers lie within 28 ps of the mean clock
+  arrival at SS and FF (sign-off allows 55.6 ps) (`runs/top-closure.rst`, tile-r8 and top-r13).
 - The flat timing check's hold judgment at SS has not yet run on a routed top, nor been seen to fail
   on a bad input.
 - The clock tree check drives the tile's clock port from a BUFx12 with no wire, a sharper edge than
