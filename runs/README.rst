@@ -321,12 +321,13 @@ are placed instances without taps and fill. tile-r3 was built again from a clean
    * - top-r13
      - ``8c0b4b1`` (retire rule (a) at the acceptance); the flow of ``e670d7d`` on tile-r8, from
        synthesis, 13 threads
-     - detailed route, stopped in its third pass after 3 h 8 min
-     - -5.8 (global route, on the vector inputs)
-     - -0.014
-     - +8.7 ps (global route)
+     - detailed route, stopped in its third pass after 3 h 8 min; resumed from its global route with
+       the flow of ``9c05347``: detailed route and ECO round
+     - -5.8 (global route, on the vector inputs); -76.3 (extracted, before the ECO round)
+     - -0.014; -5.15
+     - +8.7 ps (global route); -20.7 ps (extracted, before the ECO round)
      - none
-     - 31,254 after pass 0, 3,975 after pass 1
+     - 31,254 after pass 0, 3,975 after pass 1, 0 after pass 7 (3 h 42 min)
      - 50,565 synthesized cells; hold buffers 3,819 at the tree, 1,007 at global route; 890 SLVT
        (1.21%) at global route
    * - top-r13b

@@ -771,6 +771,61 @@ Its global route took the leaf passes 50 minutes against top-r13's 18, and read 
 took detours, so the run was stopped in that repair and the flow keeps one adjustment for every layer.
 Its detailed route was not reached.
 
+top-r13 resumed: detailed route and the ECO round
+=================================================
+
+The stopped run's ``9_groute.odb`` was routed in detail from 15:57 on 13 threads, with the flow of
+``9c05347``. The flow's changes since ``74e7aed`` add loops over the empty per-layer route adjustments
+to the routing scripts, leave the last ECO round's timing to the final stage and run the tile's sign-off
+beside the top, so the stage checksums were brought up to date without running the tree and global
+route again. The tile's sign-off ran beside the route on 2 threads and passed with tile-r8's figures.
+
+The detailed route repeated the stopped run's counts after the first two passes and reached zero in
+3 hours 42 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Violations
+     - 31,254
+     - 3,975
+     - 1,908
+     - 50
+     - 17
+     - 17
+     - 8
+     - 0
+
+Passes 0, 1 and 2 took 65, 83 and 40 minutes, and the rest, with the guides and pin access, 33.
+
+The 3,975 violations left after the stopped run's second pass are 80% between signal nets, and half of
+them (1,945) lie between x = 300 and 450 um, the middle of the spine (which cells' nets they are was not read). M2 end-of-line keep-out (1,065) and M3 spacing (533) lead.
+The wire is 1.652 m.
+
+On the ECO stage's extraction the top read, before its round:
+
+::
+
+    eco r0 func: setup WNS -76.3 ps TNS -5147.9 ps, hold WNS -20.7 ps TNS -105.5 ps, slew 21, cap 0
+    eco r0 shift: setup WNS 2193.8 ps TNS 0.0 ps, hold WNS -9.5 ps TNS -55.6 ps, slew 21, cap 0
+
+The worst setup paths are broadcasts into the end tiles 7 and 15 (``g_tile[15].u_tile/bc_vector[80]``
+at -76.3 ps), as on top-r11. The tiles' clock taps read -29.0 to +49.0 ps from the registers' mean at
+SS, so the round's balance took out seven delay buffers and added one (-13.1 to -1.1 ps before the new
+wires were extracted). Its repair put in 101 slew buffers, swapped 1,718 cells to a faster threshold
+voltage (setup +35.0 ps on the extracted wires) and added 648 hold buffers, most of them on the vector
+inputs (hold +9.8 ps), and 2 more in the shift mode. The route of the 739 changed and 752 new nets took
+two passes in 3,022 s (2,508 and 241 violations), and the clean-up session took the wires off 270 nets.
+
 What is open
 ============
 

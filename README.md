@@ -136,10 +136,10 @@ thread count.
 
 ## Known open items
 
-- The top with the RTL of `8c0b4b1` and the ECO at three corners is not laid out: top-r13 was
-  stopped in detailed route, which ran slower than any before (31,254 violations after the first pass
-  in 68 minutes, 3,975 after the second in 103). A whole run on one machine takes about eight hours
-  at that pace, more than a working session (`runs/top-closure.rst`, tile-r8 and top-r13).
+- The top with the RTL of `8c0b4b1` and the ECO at three corners is routed (top-r13, resumed from
+  its global route) but not yet signed off. Its detailed route took 3 hours 42 minutes (31,254
+  violations after the first pass), so a whole run on one machine takes about eight hours
+  (`runs/top-closure.rst`, tile-r8 and top-r13, and top-r13 resumed).
 - top-r12 (the record) misses hold by 3.9 ps at FF on two SRAM write-data inputs, and one tile
   pin's slew by 2.3 ps (a tile 4 input, as on top-r11). The hold paths read +7.75 ps before the ECO
   round; the round routed their launch register's output net again without changing it, and its
