@@ -65,9 +65,11 @@ top-p3, its clock tree not yet, because no level has a tree).
    * - ``check_flat_timing.py``
      - a missing SPEF; the top's SPEF given for the tile; no ``sta`` on the path; a tile netlist
        with an unknown cell; a tile SPEF with a wrong instance path; a tile SPEF cut after 20,000
-       nets; a 20 s time limit; the placed top without a clock tree
+       nets; a 20 s time limit; the placed top without a clock tree; top-r13's hand-off constraints
+       with a hold uncertainty of 200 ps added at SS alone
      - FAIL in every case (14,592 nets without parasitics in the cut SPEF; setup -17,337.9 ps and
-       hold -14,586.9 ps without a tree)
+       hold -14,586.9 ps without a tree; "hold slack -165.4 ps at ss below 0.0 ps (TNS -7750590.2 ps,
+       61033 endpoints)" with hold at FF +7.0 ps)
    * - ``latency_trace.py``
      - a bound of 50 cycles; ``--vector 300``, which the workload case does not hold
      - FAIL in both cases (54 cycles against 50; 56 events missing)

@@ -826,6 +826,62 @@ voltage (setup +35.0 ps on the extracted wires) and added 648 hold buffers, most
 inputs (hold +9.8 ps), and 2 more in the shift mode. The route of the 739 changed and 752 new nets took
 two passes in 3,022 s (2,508 and 241 violations), and the clean-up session took the wires off 270 nets.
 
+The clean-up session's first pass reported 1,801 violations, and its next three 120, 45 and 0, so
+the ECO stage ended at 21:55 after 2 hours 6 minutes. The final stage's report at SS, TT and FF:
+
+::
+
+    timing final: setup WNS -3.2 ps, TNS -4.3 ps
+    timing final: hold WNS 9.2 ps, TNS 0.0 ps
+
+with two vector inputs missing setup (``vec_data[113]`` and ``vec_data[97]``) and four input buffers
+of register ports over the 320 ps slew limit at SS.
+
+Sign-off of top-r13
+===================
+
+The top's sign-off ran from about 22:00 beside the own checks and the hand-off. Its failed items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - top-r13
+   * - ``setup/func/SS``
+     - -5.2 ps on 5 of 28,212 endpoints (TNS -11.5 ps), ``vec_data[144]`` to
+       ``u_vec_input.vector[144]_reg``
+   * - ``slew/func/SS``, ``slew/shift/SS``
+     - 4 pins over 0.32 ns, the input buffers of ``reg_addr[8]``, ``reg_wdata[1]``, ``reg_addr[11]``
+       and ``reg_addr[10]`` (``input52971/A`` at 0.376 ns)
+   * - ``pending/hold/func/FF``
+     - top-r12's pending row, which nothing fails under any more (hold passes)
+
+Hold, clocks (16 of 16), LVS, IR, power, exceptions, constraints, gate-level simulation and the
+bench pass.
+
+The setup miss lies on the vector inputs, whose budget the global-route record above describes. The
+ECO round's setup repair read +35.0 ps on the extracted wires, its hold repair then put 648 buffers
+on mostly these inputs, and after the round's route sign-off reads -5.2 ps. How the 40 ps divide
+between the hold buffers and the new wires was not read. The four register ports'
+pins sit on the south edge between the middle tiles, about 59 um from their input buffers in the
+spine. The detailed route took these nets through many short M2 to M4 segments (``reg_wdata[1]``: 17
+on M2 and 23 on M3), where neighbours such as ``reg_addr[9]`` took a few, and the ECO round left their
+wires as they were. Why the round's slew repair, which found 110 misses with its margin and added 101
+buffers, did not mend these four was not read.
+
+The own checks on top-r13: the four-state run, scan shift at both levels, the SLVT share (top 3.5%,
+2,608 of 74,848 cells; tile 0%), the clock tree (tiles' registers -20.9 to -8.0 ps from the top's mean
+at SS and -17.7 to +5.3 ps at FF, limit 30 ps) and the channels pass. Flat timing fails on setup at
+SS with the top's own 5 endpoints (-5.2 ps, TNS -11.5 ps) and passes hold at SS (+26.6 ps) and FF
+(+7.0 ps). Given top-r13's hand-off constraints with a hold uncertainty of 200 ps
+added at SS alone, the check fails on hold at SS (-165.4 ps on 61,033 endpoints) while hold at FF
+stays at +7.0 ps, so its SS hold judgment is seen to fail. The hand-off views of both levels were
+written (``make handoff``).
+
+.. figure:: samosa_det_routed_r13.png
+
+   top-r13 after its ECO round (``make build/samosa_det/routed.png``).
+
 What is open
 ============
 

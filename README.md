@@ -38,11 +38,15 @@ removed since. Routing, DRC, LVS, IR (1.38%), power (119.131 mW) and levels pass
 clock tree check passes. Its figures are the record (`runs/signoff.csv`).
 
 Since top-r12 the top's RTL decides retire rule (a) at the acceptance, the ECO stage and the final
-report time SS, TT and FF, and flat timing judges hold at SS too. Their run, tile-r8 and top-r13 from
-an empty build folder, signed the tile off again (`SIGNOFF PASS ssfe_tile`, tile-r7's figures) and
-was stopped in the top's detailed route after 3 hours 8 minutes (3,301 violations in its third
-pass), so the top with these changes is not laid out or signed off yet. Release 1.1, one run from an
-empty folder with the release bars, is not made yet.
+report time SS, TT and FF, and flat timing judges hold at SS too. Their run, tile-r8 and top-r13,
+signed the tile off again (`SIGNOFF PASS ssfe_tile`, tile-r7's figures). The top was stopped in
+detailed route and then resumed from its global route with the flow of `9c05347`. It ends
+`SIGNOFF FAIL samosa_det`: setup misses by 5.2 ps at SS on five vector inputs, four register-port
+input buffers exceed the 320 ps slew limit at SS, and hold, which passes, leaves top-r12's pending
+hold row with nothing to excuse (removed since). Clocks, routing, LVS, IR, power and the bench pass.
+The own checks pass except flat timing, which fails on the same five setup endpoints and passes hold
+at SS and FF (`runs/top-closure.rst`, sign-off of top-r13). Release 1.1, one run from an empty
+folder with the release bars, is not made yet.
 
 **RTL freeze.** The RTL is frozen at commit `3684808`, and the top's vector input changed once
 since, at `8c0b4b1`, to decide retire rule (a) at the acceptance (specification, section RTL freeze). The outlines derived from it are a tile of
@@ -136,22 +140,20 @@ thread count.
 
 ## Known open items
 
-- The top with the RTL of `8c0b4b1` and the ECO at three corners is routed (top-r13, resumed from
-  its global route) but not yet signed off. Its detailed route took 3 hours 42 minutes (31,254
-  violations after the first pass), so a whole run on one machine takes about eight hours
-  (`runs/top-closure.rst`, tile-r8 and top-r13, and top-r13 resumed).
-- top-r12 (the record) misses hold by 3.9 ps at FF on two SRAM write-data inputs, and one tile
-  pin's slew by 2.3 ps (a tile 4 input, as on top-r11). The hold paths read +7.75 ps before the ECO
-  round; the round routed their launch register's output net again without changing it, and its
-  capacitance fell from 10.95 to 6.95 fF. Flat timing fails on the same two endpoints
-  (`runs/top-closure.rst`, tile-r7 and top-r12). The pending rows are keyed to those two items.
+- top-r13 misses setup by 5.2 ps at SS on five vector inputs (TNS -11.5 ps), after the ECO round's
+  hold repair put 648 buffers on mostly these inputs, and four register-port input buffers
+  (`reg_addr[8]`, `reg_wdata[1]`, `reg_addr[10]`, `reg_addr[11]`) reach 376 ps of slew at SS against
+  320 ps, on nets that the detailed route took through many short M2 to M4 segments. Flat timing
+  fails on the same setup endpoints. The pending rows are keyed to these items
+  (`runs/top-closure.rst`, sign-off of top-r13).
+- A whole run on one machine takes more than a working session: top-r13's detailed route took 3 hours
+  42 minutes (31,254 violations after the first pass, half of the 3,975 after the second in the middle
+  of the spine) and its ECO stage 2 hours 6 minutes.
 - On top-r13's global route the vector inputs miss setup by 5.8 ps on the routed estimate after the
   last hold repair: with a minimum input delay of 0 and the constraints' 5% clock derates, hold at FF
   needs about 89 ps of data path, which the hold buffers give as about 230 ps at SS, against about
   280 ps that the 722 ps input budget leaves. The port registers lie within 28 ps of the mean clock
   arrival at SS and FF (sign-off allows 55.6 ps) (`runs/top-closure.rst`, tile-r8 and top-r13).
-- The flat timing check's hold judgment at SS has not yet run on a routed top, nor been seen to fail
-  on a bad input.
 - The clock tree check drives the tile's clock port from a BUFx12 with no wire, a sharper edge than
   the tile's pin sees in the top (about 55 ps at SS), so it reads the tile's mean insertion about
   8 ps below the view's (187.0 against 195.1 ps at SS).
