@@ -322,14 +322,17 @@ are placed instances without taps and fill. tile-r3 was built again from a clean
      - ``8c0b4b1`` (retire rule (a) at the acceptance); the flow of ``e670d7d`` on tile-r8, from
        synthesis, 13 threads
      - detailed route, stopped in its third pass after 3 h 8 min; resumed from its global route with
-       the flow of ``9c05347``: detailed route and ECO round
-     - -5.8 (global route, on the vector inputs); -76.3 (extracted, before the ECO round)
-     - -0.014; -5.15
-     - +8.7 ps (global route); -20.7 ps (extracted, before the ECO round)
-     - none
-     - 31,254 after pass 0, 3,975 after pass 1, 0 after pass 7 (3 h 42 min)
-     - 50,565 synthesized cells; hold buffers 3,819 at the tree, 1,007 at global route; 890 SLVT
-       (1.21%) at global route
+       the flow of ``9c05347``: sign-off (SIGNOFF FAIL: slack, electrical; record written)
+     - -5.8 (global route, on the vector inputs); -76.3 (extracted, before the ECO round); -5.2
+       (sign-off, 5 vector inputs)
+     - -0.014; -5.15; -0.012
+     - +8.7 ps (global route); -20.7 ps (extracted, before the ECO round); +9.1 ps (sign-off)
+     - 4 register-port input buffers at SS (376 ps against 320)
+     - 31,254 after pass 0, 3,975 after pass 1, 0 after pass 7 (3 h 42 min); 0 after the ECO round's
+       clean-up
+     - 50,541 synthesized cells (sign-off); hold buffers 3,819 at the tree, 1,007 at global route, 648
+       in the ECO round; SLVT 890 (1.21%) at global route, 2,608 (3.5%) at the end; power 119.363 mW;
+       wire 1.651 m
    * - top-r13b
      - top-r13 from its tree, with per-layer global-route adjustments (M2 0.5, M3 0.35, M5 to M7 0.15),
        14 threads (scratch)

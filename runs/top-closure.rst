@@ -856,8 +856,11 @@ The top's sign-off ran from about 22:00 beside the own checks and the hand-off. 
    * - ``pending/hold/func/FF``
      - top-r12's pending row, which nothing fails under any more (hold passes)
 
-Hold, clocks (16 of 16), LVS, IR, power, exceptions, constraints, gate-level simulation and the
-bench pass.
+Hold (+9.1 ps), clocks (16 of 16), routing, DRC, LVS, IR, power (119.363 mW), levels, exceptions,
+constraints, gate-level simulation and the bench pass. The run ended
+``SIGNOFF FAIL samosa_det (not signed off): 27 passed; failed: slack, electrical`` at 23:00 and wrote its
+figures to the record (``runs/signoff.csv``), the wire at 1.651 m. The pending rows are now keyed to
+the three failed items.
 
 The setup miss lies on the vector inputs, whose budget the global-route record above describes. The
 ECO round's setup repair read +35.0 ps on the extracted wires, its hold repair then put 648 buffers
