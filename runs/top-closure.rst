@@ -860,7 +860,10 @@ Hold (+9.1 ps), clocks (16 of 16), routing, DRC, LVS, IR, power (119.363 mW), le
 constraints, gate-level simulation and the bench pass. The run ended
 ``SIGNOFF FAIL samosa_det (not signed off): 27 passed; failed: slack, electrical`` at 23:00 and wrote its
 figures to the record (``runs/signoff.csv``), the wire at 1.651 m. The pending rows are now keyed to
-the three failed items.
+the three failed items. With them, ``signoff run --only slack,electrical`` on the same layout (6
+threads, 23:02 to 23:08) reads ``OPEN electrical`` and ``OPEN slack`` (35 of 36 items, the stale row
+gone) and ends ``SIGNOFF PARTIAL samosa_det (not signed off): 0 passed; open: slack, electrical``.
+The whole sign-off was not run again.
 
 The setup miss lies on the vector inputs, whose budget the global-route record above describes. The
 ECO round's setup repair read +35.0 ps on the extracted wires, its hold repair then put 648 buffers
