@@ -891,12 +891,8 @@ written (``make handoff``).
 What is open
 ============
 
-- The top with retire rule (a) at the acceptance and the ECO at three corners is not laid out yet:
-  top-r13 was stopped in detailed route.
-- top-r12 misses hold by 3.9 ps at FF on two SRAM write-data inputs, because the round routed an
-  unchanged net again (4 fF less), and one tile pin's slew by 2.3 ps. The ECO round's hold margin of
-  10 ps and its shorter route are not yet run on the top, and the margin would not cover that net's
-  move.
-- The record (``runs/signoff.csv``) holds tile-r7's and top-r12's figures. Release 1.1 is one run
-  from an empty folder with the release bars, whose slacks must lie within 2% of the period of them.
-- The own checks scan shift, clock tree and channels, and the hand-off, were not run on top-r10.
+- ``setup/func/SS``: -5.2 ps on five vector inputs of top-r13 (``signoff/pending``).
+- ``slew/func/SS`` and ``slew/shift/SS``: four register-port input buffers at up to 0.376 ns against
+  0.32 ns on top-r13 (``signoff/pending``).
+- Flat timing fails on setup at SS on the same five endpoints (``signoff/pending``, ``flat_timing``).
+- Release 1.1 is not made.
