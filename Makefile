@@ -55,12 +55,15 @@ $$(eval $$(call stage,$(1),7_place,6_place.odb,placement,flow/repair.tcl $$($(1)
 
 # clock tree, global route and detailed route, timed at the slow and fast corners, and the post-route ECO
 # and the final report at all three sign-off corners, so that the ECO finds and repairs a miss at TT as
-# one at SS or FF
+# one at SS or FF. The second ECO stage runs one more round on the first one's result, with the margins
+# of a later round, where that result still misses; its nets rerouted in the first round's clean-up can
+# break a limit that the first round's repair did not see.
 $$(eval $$(call stage,$(1),8_cts,7_place.odb,clock tree,flow/cts.tcl flow/session.tcl flow/setup_repair.tcl flow/hold_shift.tcl flow/cts_legalize.tcl scripts/macro_clock_taps.tcl scripts/clock_cells.tcl scripts/clock_trunk.tcl scripts/clock_leaves.tcl scripts/clock_balance.tcl $$($(1)_SDC) constraints/$(1)_shift.sdc,CORNERS="ss ff"))
 $$(eval $$(call stage,$(1),9_groute,8_cts.odb,clock tree$$(comma)routing,flow/groute.tcl flow/session.tcl flow/setup_repair.tcl flow/groute_leaves.tcl flow/hold_shift.tcl flow/groute_legalize.tcl scripts/clock_cells.tcl scripts/clock_leaves.tcl $$($(1)_SDC) constraints/$(1)_shift.sdc,CORNERS="ss ff"))
 $$(eval $$(call stage,$(1),10_droute,9_groute.odb,routing,flow/droute.tcl $$($(1)_SDC),CORNERS="ss ff"))
 $$(eval $$(call stage,$(1),11_eco,10_droute.odb,routing$$(comma)eco,flow/eco.tcl flow/session.tcl flow/setup_repair.tcl flow/eco_mode.tcl flow/eco_time.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_clean.tcl flow/extract.tcl scripts/tile_balance.tcl scripts/clock_cells.tcl $$($(1)_SDC) constraints/$(1)_shift.sdc,CORNERS="ss tt ff"))
-$$(eval $$(call stage,$(1),final,11_eco.odb,routing,flow/finish.tcl $$($(1)_SDC),CORNERS="ss tt ff"))
+$$(eval $$(call stage,$(1),12_eco,11_eco.odb,routing$$(comma)eco,flow/eco.tcl flow/session.tcl flow/setup_repair.tcl flow/eco_mode.tcl flow/eco_time.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_clean.tcl flow/extract.tcl scripts/tile_balance.tcl scripts/clock_cells.tcl $$($(1)_SDC) constraints/$(1)_shift.sdc,CORNERS="ss tt ff" ECO_STAGE=12_eco ECO_SOURCE=11_eco ECO_EXTRA_ROUNDS=1))
+$$(eval $$(call stage,$(1),final,12_eco.odb,routing,flow/finish.tcl $$($(1)_SDC),CORNERS="ss tt ff"))
 build/$(1)/final.gds: build/$(1)/final.odb scripts/gds.py
 	LEF_FILES="$$(LEF_FILES) $(8)" GDS_FILES="$$(GDS_FILES) $(9)" ALLOW_EMPTY='$(10)' \
 	  $$(PYTHON_EXE) scripts/gds.py build/$(1)/final.def $$@ $(1) 2>&1 | tee build/$(1)/logs/gds.log | $$(PROGRESS)
@@ -72,7 +75,7 @@ $(2)-place: build/$(1)/7_place.odb
 $(2)-cts: build/$(1)/8_cts.odb
 $(2)-groute: build/$(1)/9_groute.odb
 $(2)-droute: build/$(1)/10_droute.odb
-$(2)-eco: build/$(1)/11_eco.odb
+$(2)-eco: build/$(1)/12_eco.odb
 $(2)-route: build/$(1)/final.odb
 $(2)-gds: build/$(1)/final.gds
 .PHONY: $(2)-synth $(2)-floorplan $(2)-gpl $(2)-place $(2)-cts $(2)-groute $(2)-droute $(2)-eco $(2)-route $(2)-gds

@@ -10,6 +10,8 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set block [ord::get_db_block]
+# the stage whose reports the session writes
+set stage $::env(ECO_STAGE)
 
 # take the non-default rules off the clock nets, as the routing session does
 foreach net [$block getNets] {
@@ -19,7 +21,7 @@ foreach net [$block getNets] {
 }
 
 # take the wires off the signal nets named in the router's report and route them again, up to three times
-set report $out/reports/11_eco_route_drc.rpt
+set report $out/reports/${stage}_route_drc.rpt
 for {set try 1} {1} {incr try} {
   set stream [open $report]
   set text [read $stream]
@@ -77,5 +79,5 @@ for {set try 1} {1} {incr try} {
   }
 }
 puts "eco clean: $count violations left"
-check_antennas -report_file $out/reports/11_eco_antenna.rpt
+check_antennas -report_file $out/reports/${stage}_antenna.rpt
 write_db $::env(ECO_DB)

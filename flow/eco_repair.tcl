@@ -94,7 +94,10 @@ if {$mode eq "func" && ($round == 1 || "setup" in $::env(ECO_FOUND))} {
   repair_setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning -skip_buffering \
     -skip_buffer_removal
 }
-if {$round == 1 || "hold" in $::env(ECO_FOUND)} {
+# A later round repairs hold where it finds a miss, and after its own setup repair, whose threshold-voltage
+# swaps speed up the short paths through the same cells too.
+set setup_repaired [expr {$mode eq "func" && "setup" in $::env(ECO_FOUND)}]
+if {$round == 1 || "hold" in $::env(ECO_FOUND) || $setup_repaired} {
   repair_timing -hold -hold_margin $hold_margin
 }
 

@@ -9,6 +9,8 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set block [ord::get_db_block]
+# the stage whose reports the session writes
+set stage $::env(ECO_STAGE)
 
 # A cell's footprint is its master without the threshold-voltage suffix: the kit's flavours of a cell
 # share their size and pins, so a swap of threshold voltage alone changes no wire.
@@ -74,9 +76,9 @@ if {$eco_reroute eq "all"} {
     }
   }
   puts "eco route: the wires of $rerouted nets taken off"
-  global_route -congestion_report_file $out/reports/11_eco_congestion.rpt
+  global_route -congestion_report_file $out/reports/${stage}_congestion.rpt
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $out/reports/11_eco_route_drc.rpt -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $out/reports/${stage}_route_drc.rpt -verbose 1} message]
   set text [utl::teeStringEnd]
   if {$failed} {
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
@@ -157,7 +159,7 @@ foreach net [$block getNets] {
     dict set kept $net [guides $net]
   }
 }
-global_route -congestion_report_file $out/reports/11_eco_congestion.rpt
+global_route -congestion_report_file $out/reports/${stage}_congestion.rpt
 dict for {net boxes} $kept {
   if {[guides $net] ne $boxes} {
     error "eco: the global route changed the guides of [$net getName], which kept its wires"
@@ -169,10 +171,10 @@ puts "eco route: [llength $routed] nets routed globally, [dict size $kept] nets 
 # that pin's net, write the database and leave the rest to a new session, which routes the nets without
 # wires. On top-r10b a new session with that net unrouted passed the point where the first one stopped.
 proc route_step {step args} {
-  global block out
+  global block out stage
   set start [clock seconds]
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $out/reports/11_eco_route_drc.rpt -verbose 1 {*}$args} message]
+  set failed [catch {detailed_route -output_drc $out/reports/${stage}_route_drc.rpt -verbose 1 {*}$args} message]
   set text [utl::teeStringEnd]
   set counts [lmap {- count} [regexp -all -inline {Number of violations = (\d+)} $text] {set count}]
   puts "eco route: $step, [expr {[clock seconds] - $start}] s, violations after each pass: $counts"

@@ -1,7 +1,7 @@
 # Finish
 
 source flow/open.tcl
-read_db $out/11_eco.odb
+read_db $out/12_eco.odb
 set ::clock_tree_built 1
 source $rc_file
 
