@@ -120,8 +120,11 @@ extraction and GDS. The ECO stage (`11_eco`) extracts the routed database and ti
 TT and FF; where setup, hold, slew or capacitance is missed at any of them it repairs on those
 parasitics, legalizes only the new and resized cells and routes again the nets that changed. On the
 tile a second round, with small margins and only the repairs of what is still missed, runs where the
-first leaves a miss (the top's settings allow one round). The last round's result is timed by the
-final stage, and a level that misses nothing keeps its routed database unchanged. `make handoff`
+first leaves a miss (the top's settings allow one round). A second ECO stage (`12_eco`) times the
+first one's result in the same way and, where it still misses, runs one more round with the small
+margins, and repairs hold after that round's setup repair; the first stage's clean-up routes can move
+a net that its repair did not touch. The last round's result is timed by the final stage, and a level
+that misses nothing keeps its routed database unchanged. `make handoff`
 collects the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC,
 pin order and scan chains) under `build/handoff`. `make signoff` rebuilds both levels to GDS,
 runs `signoff` on the tile while the top is built (on `TILE_SIGNOFF_THREADS`, default 2) and then on
