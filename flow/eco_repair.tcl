@@ -81,6 +81,79 @@ if {"electrical" in $::env(ECO_FOUND)} {
     $inst setDoNotTouch 1
   }
 }
+
+# An input port whose net still breaks the slew limit after that repair gets a buffer where its route
+# first reaches a row, in a later round of the functional mode. repair_design plans buffers on the straight
+# line between the pins, and a pin on the die's edge over a macro has none there: the route goes round
+# the macro through a channel. top-r13's first round left four register-port inputs, whose pins lie on
+# the south edge over a tile, at up to 376 ps against 320 ps after its clean-up route took them further
+# round, and its second round's repair_design left them as they were. The buffer goes to the end of
+# the channel beside that macro nearer the pin, on the side of the port's load, so that the port drives
+# the way through the channel and the buffer the rest. The shift mode shares these ports and their nets.
+proc port_slew_buffers {} {
+  global block out port_buffer macro_halo_um
+  report_check_types -max_slew -violators > $out/reports/eco_port_slew.rpt
+  set stream [open $out/reports/eco_port_slew.rpt]
+  set text [read $stream]
+  close $stream
+  set die [$block getDieArea]
+  set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+  set dbu [$block getDbUnitsPerMicron]
+  set done {}
+  foreach {- pin} [regexp -all -line -inline {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)$} $text] {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $pin]]
+    }
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $net in $done || [llength [$net getBTerms]] != 1} continue
+    set bterm [lindex [$net getBTerms] 0]
+    if {[$bterm getIoType] ne "INPUT" || [$net getITermCount] != 1} continue
+    lappend done $net
+    set box [$bterm getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [[$iterm getInst] getLocation] lx ly
+    # the macro that the straight way from the pin's edge to the load crosses last
+    set vertical [expr {min($py - [$die yMin], [$die yMax] - $py) <= min($px - [$die xMin], [$die xMax] - $px)}]
+    set found ""
+    foreach macro $macros {
+      if {$vertical} {
+        set across [expr {[$macro xMin] < $px && $px < [$macro xMax] && [$macro yMax] > min($py, $ly) && [$macro yMin] < max($py, $ly)}]
+        set reach [expr {abs(($ly > $py ? [$macro yMax] : [$macro yMin]) - $py)}]
+      } else {
+        set across [expr {[$macro yMin] < $py && $py < [$macro yMax] && [$macro xMax] > min($px, $lx) && [$macro xMin] < max($px, $lx)}]
+        set reach [expr {abs(($lx > $px ? [$macro xMax] : [$macro xMin]) - $px)}]
+      }
+      if {$across && ($found eq "" || $reach > [lindex $found 0])} {
+        set found [list $reach $macro]
+      }
+    }
+    set step [expr {round(($macro_halo_um + 0.5) * $dbu)}]
+    if {$found eq ""} {
+      set x [expr {($px + $lx) / 2}]
+      set y [expr {($py + $ly) / 2}]
+    } else {
+      set macro [lindex $found 1]
+      if {$vertical} {
+        set x [expr {$px - [$macro xMin] <= [$macro xMax] - $px ? [$macro xMin] - $step : [$macro xMax] + $step}]
+        set y [expr {$ly > $py ? [$macro yMax] + $step : [$macro yMin] - $step}]
+      } else {
+        set y [expr {$py - [$macro yMin] <= [$macro yMax] - $py ? [$macro yMin] - $step : [$macro yMax] + $step}]
+        set x [expr {$lx > $px ? [$macro xMax] + $step : [$macro xMin] - $step}]
+      }
+    }
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    insert_buffer -net [get_nets -of_objects [get_pins $pin]] -buffer_cell $port_buffer -location $location \
+      -buffer_name eco_port_buffer -net_name eco_port_net
+    puts "eco repair: port [$bterm getName] over the slew limit at $pin, a buffer at $location um"
+  }
+  puts "eco repair: [llength $done] input port nets given a buffer"
+}
+if {$round > 1 && $mode eq "func" && "electrical" in $::env(ECO_FOUND)} {
+  port_slew_buffers
+}
 # Repair setup by threshold-voltage swaps first, which keep every cell's footprint and wire, and then by
 # sizing and pin swaps. A clone or a new buffer is placed by legalization and routed afresh, and on top-r7
 # a cloned buffer that read -2.0 ps at the repair put a register's output on a 12.6 fF net after routing
