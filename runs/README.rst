@@ -343,6 +343,16 @@ are placed instances without taps and fill. tile-r3 was built again from a clean
      - none
      - not routed
      - leaf passes 50 min against 18
+   * - top-r13c
+     - top-r13's first ECO stage result, with the second ECO stage of ``fe29fae`` (one more round),
+       12 threads
+     - final stage; sign-off stopped in its DRC step once its timing was written
+     - -3.2 (extracted, before the round); +10.2 (extracted, final stage); +8.9 (sign-off timing)
+     - 0
+     - +9.2 ps (extracted); +9.1 ps (sign-off timing)
+     - the same 4 register-port input buffers at SS (376 ps against 320)
+     - 70 after pass 0, 0 after pass 1 (3,006 s); 0 after the clean-up
+     - 30 cells swapped to a faster threshold voltage, 5 slew buffers, 1 hold buffer
 
 The records:
 
@@ -362,6 +372,6 @@ The records:
 * ``latency-trace.rst``: the workload's worst vector traced edge by edge on the RTL (``make latency-trace``), 54 cycles
   against the budget's 54 and the bound of 56.
 * ``top-closure.rst``: the causes of release 1.0's top misses and their fixes, runs tile-r5, top-r8b, top-s1, top-s2,
-  top-s2b, top-r10, tile-r6, top-r11, tile-r7, top-r12, tile-r8, top-r13 and top-r13b, and the ECO route's DRT-1231 stops read
+  top-s2b, top-r10, tile-r6, top-r11, tile-r7, top-r12, tile-r8, top-r13, top-r13b, top-r13c and top-r13d, and the ECO route's DRT-1231 stops read
   on top-r10b.
 * ``release-1.0.rst``: the release run of commit ``b8764ba``, its verdicts, own checks and hand-off listing.

@@ -888,6 +888,57 @@ written (``make handoff``).
 
    top-r13 after its ECO round (``make build/samosa_det/routed.png``).
 
+top-r13c: a second ECO round on top-r13
+=======================================
+
+The five setup endpoints of top-r13 are vector inputs whose paths carry the hold buffers of their
+zero minimum input delay. Timed on sign-off's parasitics of top-r13 in one-corner sessions, their hold
+slack at FF was +24.9 to +28.2 ps (``vec_data[144]``: setup -5.2 ps at SS, hold +28.2 ps at FF, +66.0 ps
+at TT), and a three-corner session on the ECO stage's own extraction read the same within 0.7 ps. The
+hold repair had therefore left room on them, and a round of threshold-voltage swaps can trade it for
+setup without moving a wire.
+
+The four register-port inputs over the slew limit have their pins on the south edge over tile 3
+(x = 366 to 369 um; the tile spans 321.0 to 402.6 um), and their input buffers sit in the spine above
+the tile. A route from such a pin runs east along the die's edge to the channel between tiles 3 and 4,
+up the channel and back west along the spine, about 130 um, mostly on M2 and M3. The input buffers of
+the other register ports on that stretch of the south edge read 199 to 302 ps at SS (the flow's
+extraction of top-r13c below), and two of them
+carry a repeater at the channel's mouth from the global-route stage (``reg_addr[9]``: 183 ps there).
+The four failing nets were routed again in the first round's clean-up session and went further round,
+``reg_addr[8]`` up the channel to y = 93.6 um and back, about 200 um.
+
+The flow's second ECO stage (``12_eco``, commit ``fe29fae``) times the first stage's result and runs
+one more round with the small margins (setup 10 ps, hold 3 ps). It ran on top-r13's ``11_eco.odb`` from
+about 00:53 with 12 threads, the first stage's checksum brought up to date by hand, since its change leaves
+the first stage's rounds as they were (the tile's ``final.odb`` and views came out byte for byte
+the same). Its report::
+
+    eco r1 func: setup WNS -3.2 ps TNS -4.3 ps, hold WNS 9.2 ps TNS 0.0 ps, slew 4, cap 0
+    eco r1 shift: setup WNS 2198.1 ps TNS 0.0 ps, hold WNS 8.9 ps TNS 0.0 ps, slew 4, cap 0
+    eco round 2: func setup, func electrical, shift electrical
+    eco round 2: 6 new cells, 6 cells legalized, 6 nets changed, 6 new nets, 0 nets left without wires
+    eco round 2: changed nets, 3006 s, violations after each pass: 70 0
+    eco round 2: eco clean: 0 violations left
+
+Its setup repair swapped 30 cells on 21 endpoints to a faster threshold voltage (WNS -3.2 to +10.8 ps
+on the extracted wires), and the hold repair that follows it put one buffer in. Its slew repair put 5
+buffers on 12 nets and left the four port nets as they were. The detailed router's first pass over
+the whole die took most of the round's 3,006 s, for 12 nets. The final stage read::
+
+    timing final: setup WNS 10.2 ps, TNS 0.0 ps
+    timing final: hold WNS 9.2 ps, TNS 0.0 ps
+
+with the same four slew misses. Sign-off of this result was started and stopped in its DRC step,
+once its timing was written: setup +8.9 ps at SS, hold +9.1 ps at FF, and the same four pins over the
+slew limit at SS (``input52971/A`` at 0.376 ns). No verdict was reached on this layout.
+
+``repair_design`` plans its buffers on the straight line between a net's pins, which crosses the tile,
+and reads no miss there. The next round therefore places a buffer for such a port itself (commit
+``b16983b``): at the spine end of the channel beside the macro that the pin lies over, on the side
+nearer the pin, so that the port drives the way through the channel and the buffer the rest. A test
+session on the round's result put all four at (405.1, 56.5) um, before legalization.
+
 What is open
 ============
 
