@@ -524,7 +524,8 @@ What was not checked
   at FF by 11.2 ps on 44 SRAM address inputs and at TT by 2.8 ps on one scan input, the slew limit
   on 162 pins at SS, and the clock slew limit at TT on one pin (63.3 ps). Flat timing across both
   levels misses setup at SS by 231.0 ps. Its Liberty views carry that timing. The latest top, of run
-  top-r13 (not released), misses setup at SS by 5.2 ps on five vector inputs and the slew limit
-  on four register-port input buffers, and meets hold and the clock checks (``runs/top-closure.rst``).
+  top-r13d (not released), passes sign-off (setup +9.8 ps at SS, hold +8.2 ps at FF) and flat
+  timing (``runs/top-closure.rst``); it is not a release, and its views are not in release 1.0's
+  hand-off folder.
 * Release 1.0's hand-off folder holds every view of both levels, with the plain SDC files for each
   mode and corner (listed in ``runs/release-1.0.rst``). Flat timing reads those SDC files.

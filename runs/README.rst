@@ -353,6 +353,17 @@ are placed instances without taps and fill. tile-r3 was built again from a clean
      - the same 4 register-port input buffers at SS (376 ps against 320)
      - 70 after pass 0, 0 after pass 1 (3,006 s); 0 after the clean-up
      - 30 cells swapped to a faster threshold voltage, 5 slew buffers, 1 hold buffer
+   * - top-r13d
+     - top-r13's first ECO stage result, with the second ECO stage of ``b16983b`` (port buffers), 12
+       threads
+     - sign-off (SIGNOFF PASS, record written)
+     - -3.2 (extracted, before the round); +8.9 (extracted, final stage); +9.8 (sign-off)
+     - 0
+     - +8.9 ps (extracted); +8.2 ps (sign-off)
+     - none
+     - 380 after pass 0, 8 after pass 1 (3,098 s); 0 after six clean-up passes (48 min)
+     - as top-r13c, with 4 port buffers (BUFx2) and 2 more slew buffers (BUFx4) on the register ports;
+       SLVT 2,638 (3.5%)
 
 The records:
 

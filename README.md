@@ -7,7 +7,7 @@ LDPC decoder. It is hardened on ASAP7 as two levels: the path tile `ssfe_tile`, 
 placed 16 times, and the top `samosa_det`, which holds the spine logic, eight 256x64 SRAMs for the
 R factors and the tiles.
 
-![Top of run top-r13 after detailed route and its ECO round: SRAMs at the west end, two mirrored rows of eight tiles, spine logic between them](runs/samosa_det_routed_r13.png)
+![Top of run top-r13d after detailed route and its two ECO stages: SRAMs at the west end, two mirrored rows of eight tiles, spine logic between them](runs/samosa_det_routed_r13d.png)
 
 **Release 1.0: the tile is signed off, the top is not.** Release 1.0 is commit `b8764ba`, run as
 `make signoff SIGNOFF_FLAGS=--release` in a clean clone of it, with the stage databases of top-r8's
@@ -45,8 +45,15 @@ detailed route and then resumed from its global route with the flow of `9c05347`
 input buffers exceed the 320 ps slew limit at SS, and hold, which passes, leaves top-r12's pending
 hold row with nothing to excuse (removed since). Clocks, routing, DRC, LVS, IR, power (119.363 mW) and the bench pass. The own checks pass except
 flat timing, which fails on the same five setup endpoints and passes hold at SS and FF
-(`runs/top-closure.rst`, sign-off of top-r13). The record (`runs/signoff.csv`) holds tile-r8's and
-top-r13's figures. Release 1.1, one run from an empty folder with the release bars, is not made yet.
+(`runs/top-closure.rst`, sign-off of top-r13).
+
+**Latest: tile-r8 and top-r13d.** A second ECO stage (`12_eco`) now runs one more round on the first
+stage's result where it still misses. On top-r13's routed database it swapped 30 cells on the vector
+inputs to a faster threshold voltage, trading hold margin that the first round had left there (+25 to
++28 ps at FF) for setup, and gave each of the four register-port inputs over the slew limit a buffer at
+the spine end of the channel beside the tile that their pins lie over. Both levels sign off: `SIGNOFF PASS samosa_det` (29 passed; setup +9.8 ps at SS, hold +8.2 ps at FF, no slew miss, DRC, LVS, IR, clocks and power at 119.364 mW pass) beside `SIGNOFF PASS ssfe_tile`, and the own checks pass, flat timing included (setup +9.8 ps at SS, hold +26.6 ps at SS and +7.0 ps at FF); the hand-off views were built. The layout was resumed from top-r13's first ECO stage in a clone that kept its stage databases, not built from an empty folder. Release 1.1,
+one run from an empty folder with the release bars, is not made yet (`runs/top-closure.rst`, top-r13c
+and top-r13d). The record (`runs/signoff.csv`) holds tile-r8's and top-r13d's figures.
 
 **RTL freeze.** The RTL is frozen at commit `3684808`, and the top's vector input changed once
 since, at `8c0b4b1`, to decide retire rule (a) at the acceptance (specification, section RTL freeze). The outlines derived from it are a tile of
@@ -58,8 +65,8 @@ since, at `8c0b4b1`, to decide retire rule (a) at the acceptance (specification,
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Core clock 1.111 ns, setup at SS | tile +40.0 ps (sign-off); top -132.8 ps (sign-off, 236 endpoints, TNS -10.85 ns, reduction); latest: top -5.2 ps at SS on 5 vector inputs (TNS -11.5 ps), tile +33.4 ps (sign-off) | tile-r4 and top-r9 (release 1.0); top-r13, tile-r8 |
-| Hold at FF, 8 ps uncertainty | tile +7.9 ps (sign-off); top -11.2 ps at FF on 44 SRAM address inputs, -2.8 ps at TT on one scan input (sign-off); latest: top +9.1 ps, tile +8.1 ps (sign-off) | tile-r4 and top-r9 (release 1.0); top-r13, tile-r8 |
+| Core clock 1.111 ns, setup at SS | tile +40.0 ps (sign-off); top -132.8 ps (sign-off, 236 endpoints, TNS -10.85 ns, reduction); latest: top +9.8 ps at SS, tile +33.4 ps (sign-off) | tile-r4 and top-r9 (release 1.0); top-r13d, tile-r8 |
+| Hold at FF, 8 ps uncertainty | tile +7.9 ps (sign-off); top -11.2 ps at FF on 44 SRAM address inputs, -2.8 ps at TT on one scan input (sign-off); latest: top +8.2 ps at FF, tile +8.1 ps (sign-off) | tile-r4 and top-r9 (release 1.0); top-r13d, tile-r8 |
 | Register-port clock 5 ns, asynchronous | crossings pass at both levels; register-port port skew 1.9 ps | tile-r3, top-r6 |
 | Port budgets: vector 722 ps, R 500 ps, LLR 444 ps, register port 2 ns | port skew passes (34.1 ps at SS against 55.6 ps); the port paths are not among the setup misses | top-r9 |
 | One vector per 8 cycles | 8.00 cycles per vector | bench, test=workload |
@@ -67,14 +74,14 @@ since, at `8c0b4b1`, to decide retire rule (a) at the acceptance (specification,
 | Recursion of exactly 4 cycles | 4 cycles, by the tile's schedule | tile bench, all runs |
 | Tile utilization 58%, 1.6:1 | core sized at 58% of the synthesized scan cells, 1.59:1; 64.7% after the tree, hold buffers and repair (sign-off) | tile-r3 |
 | Top channels at most 10 um | 9.632 um (SRAM), 4.32 um (between tiles) | top-p4, `check-channels` |
-| SLVT at most 25% of cells per level | 0% at both levels in release 1.0; top-r13 3.5% (2,608 of 74,848 cells), tile 0% | top-r9, top-r13, `check-vt` |
+| SLVT at most 25% of cells per level | 0% at both levels in release 1.0; top-r13d 3.5% (2,638 of 74,860 cells), tile 0% | top-r9, top-r13d, `check-vt` |
 | Static IR drop 3% (top 2%, tile 1%) | tile 0.31%, fed at its M6 pins; top 1.55% VDD, 1.25% VSS, fed over 20 um bump pads | tile-r4, top-r9 |
 | Tile clock | insertion 186.3 ps at SS with the trunk's BUFx12 drive (own check); skew 17.7 ps, port skew 9.0 ps (sign-off) | top-r9, tile-r4 |
-| Top clock | insertion 606.0 ps at SS; tiles' registers -21.5 to +14.1 ps from the mean at SS, -9.4 to +11.9 ps at FF (own check, limit 30 ps); clock slew 63.3 ps at TT on one pin against 60 (sign-off); latest: insertion 590.3 ps at SS, tiles -20.9 to -8.0 ps at SS and -17.7 to +5.3 ps at FF, clocks pass (sign-off) | top-r9; top-r13 |
+| Top clock | insertion 606.0 ps at SS; tiles' registers -21.5 to +14.1 ps from the mean at SS, -9.4 to +11.9 ps at FF (own check, limit 30 ps); clock slew 63.3 ps at TT on one pin against 60 (sign-off); latest: insertion 610.7 ps at SS, tiles -20.9 to -8.0 ps at SS and -17.7 to +5.3 ps at FF (own check), clocks pass (sign-off) | top-r9; top-r13d |
 | About 338,000 cells placed | 342,415 (16 x 17,903 + 55,967) | tile-p3, top-p4 |
 | Bit-exact against the reference model | all 12 top and 5 tile runs pass | bench |
 | Coverage, lines and branches | tile 100% and 100%; top 100% and 99.6% | `make ci` |
-| Power (sustained workload, TT) | 119.5 mW for the top with its 16 tiles (4.619 mW each) and 8 SRAMs, 100% of 240,310 pins annotated; tile 4.619 mW, 100% of 67,517 pins (sign-off); latest: top 119.363 mW, tile 4.607 mW | top-r9, tile-r4; top-r13, tile-r8 |
+| Power (sustained workload, TT) | 119.5 mW for the top with its 16 tiles (4.619 mW each) and 8 SRAMs, 100% of 240,310 pins annotated; tile 4.619 mW, 100% of 67,517 pins (sign-off); latest: top 119.364 mW, tile 4.607 mW | top-r9, tile-r4; top-r13d, tile-r8 |
 
 The release figures come from release 1.0 (commit `b8764ba`, `runs/release-1.0.rst`): the tile of
 tile-r4 (the flow of `b22ef08`, with the same sign-off figures as tile-r3), and the top of top-r9 (the
